@@ -31,12 +31,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
-# outline fixed at RTL freeze: a core of 2,795.04 x 1,746.36 um at 63% utilization and 1.6:1,
-# with the pin margins around it
-[[goal]]
-figure = "die_area_um2"
-max = 4980202
-
 # clock-domain crossings and asynchronous inputs
 
 [[crossing]]
