@@ -40,38 +40,59 @@ define WRITE_LAYOUT_NETLIST
 endef
 
 # reset from power-up: RTL, synthesized netlist and layout netlist
-# Only the layout netlist has its scan chains stitched to scan_out.
+# Only the layout netlist has its scan chains stitched to scan_out, and only it has spare flops,
+# whose outputs the testbench watches by the names that scripts/spare_flops.py finds.
 RESET_X_TB := tests/reset_x/reset_x_tb.sv
 RESET_X_NETLIST = $(BUILD)/1_synth.v
+
+# $(call SPARE_FLOPS,folder,netlist or nothing): the testbench's include in folder
+SPARE_FLOPS = mkdir -p $(1) && python3 scripts/spare_flops.py $(if $(2),--netlist $(2)) \
+	--include $(1)/spare_flops.svh || true
 
 check-reset-x:
 	@rm -rf $(CHECKS)/reset_x && mkdir -p $(CHECKS)/reset_x
 	$(call WRITE_LAYOUT_NETLIST,$(CHECKS)/reset_x)
-	@$(call CHECK_SIM,reset_x_tb,$(CHECKS)/reset_x/rtl,$(RTL) $(RESET_X_TB))
-	@$(call CHECK_SIM,reset_x_tb,$(CHECKS)/reset_x/netlist,$(RESET_X_NETLIST) $(RESET_X_TB))
-	@$(call CHECK_SIM,reset_x_tb,$(CHECKS)/reset_x/layout,$(call layout_netlist,$(CHECKS)/reset_x) \
-		$(RESET_X_TB))
+	@$(call SPARE_FLOPS,$(CHECKS)/reset_x/spares_rtl,)
+	@$(call SPARE_FLOPS,$(CHECKS)/reset_x/spares_netlist,$(RESET_X_NETLIST))
+	@$(call SPARE_FLOPS,$(CHECKS)/reset_x/spares_layout,$(call layout_netlist,$(CHECKS)/reset_x))
+	@$(call CHECK_SIM,reset_x_tb,$(CHECKS)/reset_x/rtl,-I $(CHECKS)/reset_x/spares_rtl $(RTL) $(RESET_X_TB))
+	@$(call CHECK_SIM,reset_x_tb,$(CHECKS)/reset_x/netlist,-I $(CHECKS)/reset_x/spares_netlist \
+		$(RESET_X_NETLIST) $(RESET_X_TB))
+	@$(call CHECK_SIM,reset_x_tb,$(CHECKS)/reset_x/layout,-I $(CHECKS)/reset_x/spares_layout \
+		$(call layout_netlist,$(CHECKS)/reset_x) $(RESET_X_TB))
 	@python3 scripts/check_verdict.py $@ \
 		--inputs $(RESET_X_NETLIST) $(call layout_netlist,$(CHECKS)/reset_x) \
 		--run rtl reset_x $(CHECKS)/reset_x/rtl \
 		--run "synthesized netlist" reset_x $(CHECKS)/reset_x/netlist \
 		--run "layout netlist" reset_x $(CHECKS)/reset_x/layout
 
-# bist_fail loses its reset in the RTL, bist_done in the synthesized netlist
+# bist_fail loses its reset in the RTL, bist_done in the synthesized netlist, and the first spare
+# flop its reset in the layout netlist
 check-reset-x-test:
 	@rm -rf $(CHECKS)/reset_x_test && mkdir -p $(CHECKS)/reset_x_test
+	$(call WRITE_LAYOUT_NETLIST,$(CHECKS)/reset_x_test)
 	@python3 scripts/faulty_copy.py rtl/hsdpcch_sram_bist.v \
 		$(CHECKS)/reset_x_test/hsdpcch_sram_bist.v --replace "bist_fail   <= 1'b0;" "" || true
 	@python3 scripts/faulty_copy.py $(RESET_X_NETLIST) $(CHECKS)/reset_x_test/netlist.v \
 		--connect 'u_sram_bist.bist_done$$_DFFE_PN0P_' RESET_B "1'b1" || true
-	@$(call CHECK_SIM,reset_x_tb,$(CHECKS)/reset_x_test/rtl,$(filter-out rtl/hsdpcch_sram_bist.v,$(RTL)) \
-		$(CHECKS)/reset_x_test/hsdpcch_sram_bist.v $(RESET_X_TB))
-	@$(call CHECK_SIM,reset_x_tb,$(CHECKS)/reset_x_test/netlist,$(CHECKS)/reset_x_test/netlist.v \
-		$(RESET_X_TB))
+	@python3 scripts/faulty_copy.py $(call layout_netlist,$(CHECKS)/reset_x_test) $(CHECKS)/reset_x_test/layout.v \
+		--connect spare_0_sdfrbpq_1 RESET_B "1'b1" || true
+	@$(call SPARE_FLOPS,$(CHECKS)/reset_x_test/spares_rtl,)
+	@$(call SPARE_FLOPS,$(CHECKS)/reset_x_test/spares_netlist,$(CHECKS)/reset_x_test/netlist.v)
+	@$(call SPARE_FLOPS,$(CHECKS)/reset_x_test/spares_layout,$(CHECKS)/reset_x_test/layout.v)
+	@$(call CHECK_SIM,reset_x_tb,$(CHECKS)/reset_x_test/rtl,-I $(CHECKS)/reset_x_test/spares_rtl \
+		$(filter-out rtl/hsdpcch_sram_bist.v,$(RTL)) $(CHECKS)/reset_x_test/hsdpcch_sram_bist.v $(RESET_X_TB))
+	@$(call CHECK_SIM,reset_x_tb,$(CHECKS)/reset_x_test/netlist,-I $(CHECKS)/reset_x_test/spares_netlist \
+		$(CHECKS)/reset_x_test/netlist.v $(RESET_X_TB))
+	@$(call CHECK_SIM,reset_x_tb,$(CHECKS)/reset_x_test/layout,-I $(CHECKS)/reset_x_test/spares_layout \
+		$(CHECKS)/reset_x_test/layout.v $(RESET_X_TB))
 	@python3 scripts/check_verdict.py $@ \
 		--inputs $(CHECKS)/reset_x_test/hsdpcch_sram_bist.v $(CHECKS)/reset_x_test/netlist.v \
+		$(CHECKS)/reset_x_test/layout.v \
 		--run "rtl without bist_fail reset" reset_x $(CHECKS)/reset_x_test/rtl --expect bist_fail \
-		--run "netlist without bist_done reset" reset_x $(CHECKS)/reset_x_test/netlist --expect bist_done
+		--run "netlist without bist_done reset" reset_x $(CHECKS)/reset_x_test/netlist --expect bist_done \
+		--run "layout netlist without a spare flop reset" reset_x $(CHECKS)/reset_x_test/layout \
+		--expect spare_0_sdfrbpq_1
 
 # scan shift through the layout netlist
 # The trace compares the netlist's chains with the record of the stitching step, and writes the

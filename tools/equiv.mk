@@ -34,12 +34,18 @@ $(EQUIV_INPUTS)/7_dplace.v: $(BUILD)/7_dplace.odb scripts/write_netlist.tcl
 		-exit scripts/write_netlist.tcl > $(EQUIV_DIR)/7_dplace.log 2>&1 \
 		|| { tail -n 20 $(EQUIV_DIR)/7_dplace.log; exit 1; }
 
-$(EQUIV_INPUTS)/dplace.v: $(EQUIV_INPUTS)/7_dplace.v tools/remove_ports.py
-	python3 tools/remove_ports.py $< $@ scan_out
+# Unused spare cells (spare_*) are taken out by name, since the reference has none, and the
+# count of those taken out and of those in use goes into the job's report line.
+$(EQUIV_INPUTS)/dplace.v: $(EQUIV_INPUTS)/7_dplace.v tools/remove_ports.py scripts/remove_spares.py
+	python3 tools/remove_ports.py $< $@.ports scan_out
+	python3 scripts/remove_spares.py $@.ports $@ > $(EQUIV_DIR)/dplace_spares.txt
+	rm -f $@.ports
 
-$(EQUIV_INPUTS)/final.v: $(BUILD)/final.v tools/remove_ports.py
+$(EQUIV_INPUTS)/final.v: $(BUILD)/final.v tools/remove_ports.py scripts/remove_spares.py
 	@mkdir -p $(@D)
-	python3 tools/remove_ports.py $< $@ scan_out
+	python3 tools/remove_ports.py $< $@.ports scan_out
+	python3 scripts/remove_spares.py $@.ports $@ > $(EQUIV_DIR)/final_spares.txt
+	rm -f $@.ports
 
 # $(call EQUIV_JOB,job,netlist): the job file, beside the folder of its inputs
 # The checker refuses inputs in its own folder and paths through a link, so it runs in the real
@@ -72,6 +78,7 @@ EQUIV_RUN = SECONDS=0; \
 
 equiv: $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/$(EQUIV_NETLIST).v
 	@$(call EQUIV_JOB,$(EQUIV_NETLIST),$(EQUIV_NETLIST).v)
+	@sed 's/^/$(EQUIV_NETLIST): /' $(EQUIV_DIR)/$(EQUIV_NETLIST)_spares.txt
 	@$(call EQUIV_RUN,$(EQUIV_NETLIST)); exit $$status
 
 # bad input: the register of res_data[5] loads its scan data, as after a stitching fault

@@ -1,0 +1,120 @@
+# proofs that two register mutants of the sign-off change no output
+# This file is included ahead of the Makefile's rules, whose first target stays the default goal.
+proofs_default_goal := $(.DEFAULT_GOAL)
+
+PROOFS := $(BUILD)/proofs
+PROOF_THREADS := 4
+PROOF_BUDGET := 1500
+FORMAL := tests/formal
+
+.PHONY: prove-mutants prove-mutants-test prove-config-live prove-config-live-test \
+	prove-decoder-slice prove-decoder-slice-test
+
+prove-mutants: prove-config-live prove-decoder-slice
+prove-mutants-test: prove-config-live-test prove-decoder-slice-test
+
+# configuration copy, with eqcheck
+# The copy keeps the register's value through reset and eqcheck lets it power up at any value, so
+# it leaves reset with any value. The candidate has to be a gate netlist, so the copy's reference
+# is mapped to Yosys's gate cells. The pulse rule only concerns netlists and is turned off.
+LIVE_RTL := rtl/hsdpcch_config_live.v rtl/hsdpcch_sync2.v
+
+# $(call LIVE_INPUTS,name,file,register): the original, the copy and the job
+define LIVE_INPUTS
+	@rm -rf $(PROOFS)/$(1) && mkdir -p $(PROOFS)/$(1)/in $(PROOFS)/$(1)/copy
+	python3 $(FORMAL)/mutant_copy.py $(2) $(PROOFS)/$(1)/copy/$(notdir $(2)) --hold $(3)
+	$(SYNTH) ref --top hsdpcch_config_live -o $(PROOFS)/$(1)/in/original.v $(LIVE_RTL) \
+		> $(PROOFS)/$(1)/original.log 2>&1 || { tail -n 20 $(PROOFS)/$(1)/original.log; exit 1; }
+	$(SYNTH) ref --top hsdpcch_config_live -o $(PROOFS)/$(1)/copy.v \
+		$(filter-out $(2),$(LIVE_RTL)) $(PROOFS)/$(1)/copy/$(notdir $(2)) \
+		> $(PROOFS)/$(1)/copy.log 2>&1 || { tail -n 20 $(PROOFS)/$(1)/copy.log; exit 1; }
+	yosys -q -l $(PROOFS)/$(1)/gates.log -p 'read_verilog -icells $(PROOFS)/$(1)/copy.v; \
+		hierarchy -top hsdpcch_config_live; proc; techmap; opt_clean; \
+		write_verilog -noattr -noexpr $(PROOFS)/$(1)/in/copy.v'
+	@{ \
+	echo "input_paths:"; \
+	echo "  - ['in/original.v', 'in/original.v.boxes']"; \
+	echo "  - ['in/copy.v', 'in/original.v.boxes']"; \
+	echo "verilog_design1_top: 'hsdpcch_config_live'"; \
+	echo "verilog_design2_top: 'hsdpcch_config_live'"; \
+	echo "mode: reset"; \
+	echo "coarse_cells: true"; \
+	echo "fine_cells: both"; \
+	echo "clock: ['clk']"; \
+	echo "reset: {rst_n: 0}"; \
+	echo "reset_cycles: 2"; \
+	echo "control_rule: off"; \
+	echo "threads: $(PROOF_THREADS)"; \
+	echo "budget_wall_s: $(PROOF_BUDGET)"; \
+	echo "report_json: 'check.json'"; \
+	} > $(PROOFS)/$(1)/job.yaml
+endef
+
+# $(call LIVE_RUN,name): the verdict line, and the exit status in $status; only 0 passes
+LIVE_RUN = SECONDS=0; \
+	(cd "$$(realpath $(PROOFS)/$(1))" && exec $(EQUIV) --config job.yaml > check.log 2>&1); \
+	status=$$?; \
+	grep -h "Verdict:" $(PROOFS)/$(1)/check.log | sed 's/^.*Verdict: /$(1): /' || tail -n 20 $(PROOFS)/$(1)/check.log; \
+	echo "$(1): exit $$status after $$SECONDS s, report $(PROOFS)/$(1)/check.json"
+
+# the toggle synchronizer's second stage without reset
+prove-config-live:
+	$(call LIVE_INPUTS,config_live,rtl/hsdpcch_sync2.v,sync_out)
+	@$(call LIVE_RUN,config_live); exit $$status
+
+# bad input: the hold count without reset, which lets a copy through right after reset
+# Only a difference (exit 1) passes; no answer or a refused job would not show that the check
+# sees such a fault.
+prove-config-live-test:
+	$(call LIVE_INPUTS,config_live_test,rtl/hsdpcch_config_live.v,hold_count)
+	@$(call LIVE_RUN,config_live_test); \
+	case $$status in \
+		1) echo "prove-config-live-test: the copy without the hold count's reset differs, as it should" ;; \
+		0) echo "prove-config-live-test: the copy without the hold count's reset passed"; exit 1 ;; \
+		*) echo "prove-config-live-test: no difference found"; exit 1 ;; \
+	esac
+
+# decoder slice, with SymbiYosys
+# eqcheck gave no proof here ("Mutant proofs", Decoder slice), so an induction over a miter
+# with written invariants stands in. The copy takes a free value while in reset.
+SLICE_RTL := rtl/hsdpcch_decoder_slice.v rtl/hsdpcch_ack_codebook.v rtl/hsdpcch_ack_correlator.v \
+	rtl/hsdpcch_max_tree.v rtl/hsdpcch_cqi_basis.v rtl/hsdpcch_cqi_frame_map.v rtl/hsdpcch_fht32.v \
+	rtl/hsdpcch_abs_sum.v rtl/hsdpcch_clock_gate.v
+SLICE_MODELS := $(FORMAL)/formal_reset.v $(FORMAL)/clock_gate_cell.v
+SLICE_COPY := hsdpcch_decoder_slice_mutant
+
+# $(call SLICE_MITER,name,register,miter options)
+define SLICE_MITER
+	@rm -rf $(PROOFS)/$(1) && mkdir -p $(PROOFS)/$(1)
+	python3 $(FORMAL)/mutant_copy.py rtl/hsdpcch_decoder_slice.v $(PROOFS)/$(1)/$(SLICE_COPY).v \
+		--rename hsdpcch_decoder_slice $(SLICE_COPY) --free $(2)
+	yosys -q -l $(PROOFS)/$(1)/miter.log -y $(FORMAL)/miter.py -- --top decoder_slice_miter \
+		--output $(PROOFS)/$(1)/miter.il --models $(SLICE_MODELS) \
+		--sources $(SLICE_RTL) $(PROOFS)/$(1)/$(SLICE_COPY).v $(FORMAL)/decoder_slice_miter.sv $(3)
+	cp $(FORMAL)/decoder_slice.sby $(PROOFS)/$(1)/
+endef
+
+# $(call SLICE_RUN,name,task): the result line, and the exit status in $status
+SLICE_RUN = SECONDS=0; \
+	(cd $(PROOFS)/$(1) && exec sby -f decoder_slice.sby $(2) > sby.log 2>&1); \
+	status=$$?; \
+	grep -h "DONE" $(PROOFS)/$(1)/sby.log | sed 's/^.* DONE/$(1):/' || tail -n 20 $(PROOFS)/$(1)/sby.log; \
+	echo "$(1): exit $$status after $$SECONDS s, log $(PROOFS)/$(1)/sby.log"
+
+# slice 1's cqi_type without reset
+prove-decoder-slice:
+	$(call SLICE_MITER,decoder_slice,cqi_type,)
+	@$(call SLICE_RUN,decoder_slice,proof); exit $$status
+
+# bad input: the CQI/PCI pipeline's valid bits without reset, which finish a job that never ran
+# The outputs alone are asserted, and only a counterexample (exit 2) passes.
+prove-decoder-slice-test:
+	$(call SLICE_MITER,decoder_slice_test,cqi_pipe_valid,--unpaired cqi_pipe_valid --outputs-only)
+	@$(call SLICE_RUN,decoder_slice_test,fault); \
+	case $$status in \
+		2) echo "prove-decoder-slice-test: the copy without the valid bits' reset differs, as it should" ;; \
+		0) echo "prove-decoder-slice-test: the copy without the valid bits' reset passed"; exit 1 ;; \
+		*) echo "prove-decoder-slice-test: no counterexample found"; exit 1 ;; \
+	esac
+
+.DEFAULT_GOAL := $(proofs_default_goal)
