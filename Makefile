@@ -14,6 +14,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/equiv.mk
 include tools/checks_sim.mk
+include tools/proofs.mk
 
 # kit views
 # the cells come from the kit's OpenROAD platform, and each SRAM from there too where it has one,
@@ -53,7 +54,7 @@ grt: $(BUILD)/9_grt.odb
 route: $(BUILD)/10_drt.odb
 eco: $(BUILD)/10_eco.odb
 fill: $(BUILD)/11_fill.odb
-final: $(BUILD)/final.def $(BUILD)/final.v $(REPORTS)/11_final_timing.rpt
+final: $(BUILD)/final.def $(BUILD)/final.v $(REPORTS)/11_final_timing.rpt $(REPORTS)/spare_cells.rpt
 handoff: $(REPORTS)/handoff_check.rpt
 gds: $(BUILD)/final.gds
 picture: doc/layout.png
@@ -100,7 +101,9 @@ $(eval $(call layout_stage,3_scan.odb,flow/scan_swap.tcl,$(BUILD)/2_floorplan.od
 $(eval $(call layout_stage,4_regplace.odb,flow/register_place.tcl,$(BUILD)/3_scan.odb))
 $(eval $(call layout_stage,5_gplace.odb,flow/global_place.tcl,$(BUILD)/4_regplace.odb $(BUILD)/register_sites.txt $(LAYOUT_SDC)))
 $(eval $(call layout_stage,6_stitch.odb,flow/scan_stitch.tcl,$(BUILD)/5_gplace.odb))
-$(eval $(call layout_stage,7_dplace.odb,flow/detail_place.tcl,$(BUILD)/6_stitch.odb $(BUILD)/register_sites.txt))
+$(eval $(call layout_stage,6_spares.odb,flow/spares.tcl,$(BUILD)/6_stitch.odb))
+$(eval $(call layout_stage,7_dplace.odb,flow/detail_place.tcl,$(BUILD)/6_spares.odb $(BUILD)/register_sites.txt \
+	flow/register_displacement.tcl))
 
 # files written beside a checkpoint
 $(BUILD)/register_sites.txt: $(BUILD)/4_regplace.odb
@@ -126,10 +129,15 @@ $(eval $(call layout_stage,10_eco.odb,flow/eco.tcl,$(BUILD)/10_drt.odb $(BUILD)/
 $(eval $(call layout_stage,11_fill.odb,flow/fill.tcl,$(BUILD)/10_eco.odb))
 $(eval $(call layout_stage,11_final.odb,flow/final.tcl,$(BUILD)/11_fill.odb $(LAYOUT_SDC)))
 
-$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.lef: $(BUILD)/11_final.odb
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.lef $(BUILD)/spare_cells.txt: $(BUILD)/11_final.odb
 	@test -f $@
 $(BUILD)/10_drt.def: $(BUILD)/10_drt.odb
 	@test -f $@
+
+# spare groups of the final layout: distance from the logic, regions and units
+$(REPORTS)/spare_cells.rpt: scripts/spare_report.py $(BUILD)/final.def $(BUILD)/spare_cells.txt
+	python3 scripts/spare_report.py --def $(BUILD)/final.def --spares $(BUILD)/spare_cells.txt \
+		--lef $(CELL_LEF) $(MACRO_LEF) | tee $@
 
 # extraction of a routed DEF, as sign-off extracts, with the open tools
 # The kit's pattern rules are nominal. The slow and fast corners take their capacitance 12%
@@ -191,7 +199,7 @@ HANDOFF_VIEWS := layout:final.gds abstract:final.lef netlist:final.v \
 	parasitics_slow:final_slow.spef parasitics_fast:final_fast.spef \
 	constraints_func:hsdpcch_func.sdc constraints_shift:hsdpcch_shift.sdc \
 	clock_arrival_slow:hsdpcch_slow_latency.txt clock_arrival_fast:hsdpcch_fast_latency.txt \
-	slice_placement:register_place.tcl displacement:displacement_routed.rpt
+	slice_placement:register_place.tcl displacement:displacement_routed.rpt spares:spare_cells.txt
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(foreach view,$(HANDOFF_VIEWS),$(lastword $(subst :, ,$(view)))))
 
 $(HANDOFF)/%: $(BUILD)/%
@@ -249,6 +257,21 @@ doc/placement_units.png: scripts/placement_picture.py $(BUILD)/final.def
 		> $(LOGS)/placement_picture.log 2>&1 || { tail -n 20 $(LOGS)/placement_picture.log; exit 1; }
 	@tail -n 1 $(LOGS)/placement_picture.log
 
+# setup slack of the global-route estimate against the extracted routed layout, outside CI
+CORRELATION := $(BUILD)/correlation
+.PHONY: correlation
+correlation: scripts/correlation_paths.tcl scripts/correlation_report.py $(BUILD)/9_grt.odb $(BUILD)/10_drt.odb $(BUILD)/10_drt.spef
+	@mkdir -p $(CORRELATION) $(LOGS)
+	CORRELATION_MODE=estimate CORRELATION_OUT=$(CORRELATION)/estimate_first.txt \
+		$(call PNR_RUN,correlation_estimate_first,scripts/correlation_paths.tcl) > /dev/null
+	CORRELATION_MODE=extracted CORRELATION_OUT=$(CORRELATION)/extracted.txt \
+		CORRELATION_OTHER=$(CORRELATION)/estimate_first.txt \
+		$(call PNR_RUN,correlation_extracted,scripts/correlation_paths.tcl) > /dev/null
+	CORRELATION_MODE=estimate CORRELATION_OUT=$(CORRELATION)/estimate.txt \
+		CORRELATION_OTHER=$(CORRELATION)/extracted.txt \
+		$(call PNR_RUN,correlation_estimate,scripts/correlation_paths.tcl) > /dev/null
+	scripts/correlation_report.py $(CORRELATION)/estimate.txt $(CORRELATION)/extracted.txt | tee $(REPORTS)/correlation.rpt
+
 # floorplan and scan targets of the placed design
 .PHONY: check-floorplan check-floorplan-test early function signoff ci
 check-floorplan: $(BUILD)/7_dplace.def
@@ -273,6 +296,11 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff
 	$(MAKE) check-floorplan check-reset-x check-scan-shift check-topmetal2 check-utilization check-grid \
 		check-displacement check-grid-feed
+
+# the kit's whole DRC deck, extra rules included, outside CI (over an hour on this die)
+.PHONY: check-drc-extra
+check-drc-extra: gds
+	signoff run signoff/hsdpcch_drc.toml --only drc --out $(BUILD)/signoff_drc
 
 # continuous integration: the flow to GDS, the function sign-off and the project's own checks
 ci:

@@ -360,6 +360,8 @@ slice placement         ``register_place.tcl``          not run, a copy of the f
 displacement            ``displacement_routed.rpt``     6,728 of the 6,730 placed pipeline
                                                         registers (99.97%) within two rows and
                                                         20 um of their sites, against 95%
+spare cells             ``spare_cells.txt``             not read, the list of spare cells of the
+                                                        final database
 ======================  ==============================  ============================================
 
 The slice placement script puts the capture, lane and transform registers at their sites
@@ -396,14 +398,33 @@ Group       Slow                         Fast
 All 164 budgeted pins pass at both corners. ``scan_en`` and ``scan_mode`` are held by the
 functional constraints, and the two clocks and two resets have no budget.
 
+Timing view corners and derate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each Liberty view holds one corner and was written in a session of its own. The kit has no
+SRAM model at -40 C, so the fast view's SRAM arcs come from its -55 C model. The header's
+nominal conditions are those of the standard cells, and its ``comment`` names both:
+
+==========================  ======================  ======================
+View                        Standard cells          SRAM arcs
+==========================  ======================  ======================
+``hsdpcch_slow.lib``        1.08 V, 125 C           1.08 V, 125 C
+``hsdpcch_fast.lib``        1.32 V, -40 C           1.32 V, -55 C
+==========================  ======================  ======================
+
+The block was closed with an OCV derate of 1.05 on late and 0.95 on early cell and net delays,
+in both modes and at both corners, and its views carry none. The chip must derate the block's
+arcs by the same factors: in OpenSTA, ``set_timing_derate -late -cell_delay 1.05`` and
+``set_timing_derate -early -cell_delay 0.95`` on the block's instance, which covers the block's
+internal wires as well, since a view's arcs include them. Clock arrival at the block's pin, the
+chip's own wires and the uncertainty come on top, as for any cell.
+
 Several views are estimates or were checked only in part:
 
 * The Liberty views carry no OCV derate, because the view writer leaves out the derate that
-  the block was timed with. The chip must derate the block's arcs itself. Path exceptions given
-  with a through or to point are left out of the views as well, which can make them tighter
-  than the block.
-* The fast view's header names -55 C, the temperature of the SRAMs' fast corner, although the
-  cells are timed at -40 C.
+  the block was timed with. The chip must derate the block's arcs itself, as given above. Path
+  exceptions given with a through or to point are left out of the views as well, which can
+  make them tighter than the block.
 * The budget check times the views against bare ports, without chip wires, derate or
   crosstalk.
 * The SPEF is one extraction with the kit's nominal rules and coupling, with its capacitance
@@ -415,6 +436,51 @@ Several views are estimates or were checked only in part:
 * The SDC files are the block's own constraints. They keep the OCV derate, and their port
   delays refer to the clock pin of a register inside the block at the mean arrival, so they fit
   the block's netlist and not a top.
+
+Metal-only changes
+------------------
+
+The block carries groups of spare cells for a logic fix that changes only metal and vias. Their
+cells, number and places are given in *HS-DPCCH detector block specification*, section Spare
+cells. The hand-off view ``spare_cells.txt`` lists every spare instance with its cell and the
+lower left corner of its place in um. A group's 13 cells lie within 25 um of one another.
+
+A change is made on the routed database of the signed-off block:
+
+#. The nearest group that has the needed cells is taken from the list. Instances are named
+   ``spare_<group>_<cell>``, and the inputs of a group are held low by the nets
+   ``spare_<group>_low_<n>``.
+#. The chosen cells, and the tie nets of the inputs that change, are released from dont_touch,
+   since the database refuses to connect a dont_touch cell.
+#. Each used input is taken off its tie net and connected to its logic net, and the output to
+   the net that it must drive. A spare flip-flop takes its clock from a leaf net of the clock
+   tree and its reset from the core reset net that the other registers use. Its ``SCE`` and
+   ``SCD`` stay tied low, so it stays out of the scan chains and is not scan-tested.
+#. Only the touched nets are routed again: incremental global routing, with the wires of each
+   touched net removed, and then detailed routing. No cell is added, moved or removed, and the
+   fill stays, so the base layers remain those of the signed-off block. The router may still
+   move wires of nets next to the change.
+#. The block is extracted, timed and signed off again.
+
+The sign-off configuration of the changed block compares it with the signed-off one through
+its ``[frozen]`` settings:
+
+==============  ================================================================================
+Key             Setting
+==============  ================================================================================
+``start``       the DEF of the signed-off block
+``keep``        ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement``, ``base_layers``
+                and ``clock_tree``
+``layers``      ``TopMetal1`` and ``TopVia1``, which carry the supply straps and pins
+``except``      ``spare_*``, only where a spare flip-flop is used, since it adds a sink to the
+                clock tree
+``reason``      the fix that the change makes
+==============  ================================================================================
+
+``netlist`` and ``logic`` cannot be kept, since the fix changes both. ``files.synth`` must then
+be the netlist synthesized from the changed RTL, which the equivalence check compares with the
+changed layout. The unused spare cells need no entry in the configuration. This procedure has
+not yet been carried out on the block.
 
 Open items
 ----------

@@ -429,7 +429,7 @@ core of the floorplan                            2,795.04 x 1,746.36 um (5,823 s
 die                                              2,815.20 x 1,769.04 um, 4,980,201 um2
 ===============================================  =============================================
 
-The sign-off configuration holds the die area as the maximum of ``die_area_um2`` (4,980,202
+The locked limits hold the die area as a goal, the maximum of ``die_area_um2`` (4,980,202
 um2).
 
 Tiers and channels
@@ -498,6 +498,122 @@ port) in the middle of the east edge, on Metal3. South pins (ring, resets, scan 
 along the west strip on Metal2. ``clk_core`` enters on Metal4 through the gap of the south outer
 tier nearest the die centre, so the tree starts in the centre band. Signals route on Metal1 to
 Metal5.
+
+Spare cells
+-----------
+
+Groups of spare cells are spread over the core so that a logic fix found after tape-out can be
+made by a change of the metal and via layers alone. Every group holds the same cells:
+
+====================  =====  =============================================================
+Cell                  Count  Use
+====================  =====  =============================================================
+``sg13g2_nand2_1``    1      two-input NAND
+``sg13g2_nor2_1``     1      two-input NOR
+``sg13g2_a21oi_1``    1      AND-OR-invert
+``sg13g2_mux2_1``     1      2:1 multiplexer
+``sg13g2_xor2_1``     1      exclusive OR
+``sg13g2_inv_1``      1      inverter
+``sg13g2_inv_4``      1      inverter for a long wire or a larger load
+``sg13g2_buf_1``      1      buffer
+``sg13g2_buf_4``      1      buffer for a long wire or a larger load
+``sg13g2_sdfrbpq_1``  1      scan flip-flop with asynchronous reset, the kind of every
+                             register of the block
+``sg13g2_tielo``      3      hold every input of the group low
+====================  =====  =============================================================
+
+A group has 13 cells, 47.52 um of row and 179.6 um2, set in two rows of at most 25 um.
+Instances are named ``spare_<group>_<cell>``, such as ``spare_12_nand2_1``, and the tie cells
+``spare_<group>_tielo_<n>``, each driving the net ``spare_<group>_low_<n>``. Tie 0 holds the five
+inputs of the flip-flop (``D``, ``SCD``, ``SCE``, ``CLK`` and ``RESET_B``), so its clock is
+still, its reset is asserted and its output is 0 from power-up. Ties 1 and 2 hold the 16 inputs
+of the gates, eight each, the fanout limit of the kit's Liberty files. All outputs are left open.
+The gates, the tie cells and the tie nets are marked dont_touch, so that repair neither removes
+nor resizes them. The flip-flop is not, since the clock tree builder stops on a dont_touch
+register, and its tied nets keep repair away from it. The groups are added after scan stitching
+and join no chain.
+
+Every logic cell should have a group within about 100 um, so that a fix adds no long wire. A
+group at the centroid of the cells of a square tile of side a lies within a/sqrt(2) of the
+tile's corners, so tiles of about 150 um keep the corners within 106 um, and a cell near a
+corner usually has the group of the next tile nearer still. The core is cut into 19 columns of
+147.1 um. The rows follow the floorplan: each SRAM tier and each channel is one row, and the
+centre band is cut into seven rows of 146.4 um, 13 rows in all. A channel thus gets one row of
+groups along its middle.
+
+The groups are weighted by the cells around them. At global placement a tile gets one group
+for every 800 of its cells, rounded, placed at the centroids of equal parts of its cells. A
+tile of the centre band holds about 700 cells (950 at the 90th percentile) and gets one group,
+the two densest, with over 1,200 cells, get two, and a tile of fewer than 400 cells gets none of
+its own. A pass of coverage then gives every cell and every point of a 50 um grid off the macros
+that is still farther than 120 um from all groups a group at the centroid of the uncovered
+points around it. The grid covers the places where repair and the clock tree add cells later,
+and the ports, whose buffers stand at the pins. A group keeps 20 um from the ends of every macro
+and six rows from its long edges, clear of the macro halo, the two capture rows and the row of
+SRAM hold cells, and moves to the nearest free side of a keep-out that its centroid falls on.
+
+With about 106,000 cells at global placement, the tiles give 136 groups and coverage adds 51,
+of which 22 in the centre band, 12 in the west strip, 9 at the east end and 8 in the channels.
+The 187 groups hold 2.0% of the cells of the routed block.
+
+The groups follow the data flow as the units do. The west strip holds the groups of the
+writers and input registers, the south channel those of the weight capture and lanes 6 to 9,
+the centre band those of the scheduler, the ring and its live copy, the slices, the hub and the
+threshold unit, the north channel those of lanes 0 to 5, and the east end, the 121 um east of the
+tiers, those of the result output. In run L21, on the routed layout, the groups stood as follows:
+
+=============  ======  ===========  ===============
+Region         Groups  Logic cells  Cells a group
+=============  ======  ===========  ===============
+west strip     22      7,458        339
+south channel  16      9,598        600
+centre band    121     88,119       728
+north channel  18      13,079       727
+east end       10      813          81
+total          187     119,067      637
+=============  ======  ===========  ===============
+
+The west strip and the east end hold few cells over a large area, so they get more groups than
+their cells alone would give. A group is counted below with the unit that has the most
+synthesized cells among the cells nearest to it. The 13 groups counted with no unit cover empty
+places and cells that the layout added.
+
+======================  ======  ========  ==========  =======
+Unit                    Groups  % groups  Unit cells  % cells
+======================  ======  ========  ==========  =======
+decoder slices          81      43.3      52,802      53.3
+symbol banks and lanes  38      20.3      18,142      18.3
+configuration ring      22      11.8      9,921       10.0
+combine scheduler       18      9.6       9,009       9.1
+threshold unit          9       4.8       4,873       4.9
+result output           4       2.1       1,087       1.1
+weight writer and bank  2       1.1       1,015       1.0
+finger writer           0       0         1,155       1.2
+soft-value hub          0       0         885         0.9
+SRAM BIST               0       0         191         0.2
+no unit                 13      7.0
+======================  ======  ========  ==========  =======
+
+The finger writer, the hub and the BIST have no group of their own, since their cells lie within
+reach of the groups of the units around them. Run L21 measured:
+
+=================================================  ==========================================
+Figure                                             Run L21
+=================================================  ==========================================
+groups                                             187, of them 136 at tile centroids and 51
+                                                   for coverage
+spare cells                                        2,431 (1,870 gates and flip-flops, 561 tie
+                                                   cells), 2.00% of 121,498 placed cells
+spare area                                         0.034 mm2, 0.69% of the core
+utilization of cells and macros                    65.04% (64.29% without spares)
+distance from a logic cell to the centre of the    worst 120.7 um, 99th percentile 95.5 um,
+nearest group                                      median 55.1 um
+logic cells beyond 100 um                          446 of 119,067 (0.37%)
+=================================================  ==========================================
+
+``make final`` writes the list of spare cells from the final database
+(``build/hsdpcch/spare_cells.txt``, instance, cell and the lower left corner in um), which the
+hand-off carries, and ``build/hsdpcch/reports/spare_cells.rpt`` with these figures.
 
 Timing plan
 -----------
@@ -593,6 +709,16 @@ close and the last stage's crossing, which pairs elements 16 apart, inside the s
 detailed placement at least 95% of those registers must lie within two rows and 20 um of their
 assigned sites. In run L16 all 6,730 of them (736 capture, 1,450 lane and 4,544 transform
 registers) did after detailed placement.
+
+The lane operand select binds the block by construction. Each lane's select gathers its bits
+from capture flops spread along the whole 784 um edge of its macro, so the nets from the capture
+flops to the select are several hundred microns long, and the routed block meets setup there
+only with strong capture flops and a strengthening step in the routed repair. The frozen RTL is
+kept, but a derivative should split that wire from the logic. A register stage for each half
+of the macro edge, placed at the middle of that half, would leave each register stage with
+about 200 um of wire and the select with its logic alone, for one more cycle of symbol-bank
+latency on every lane. The HARQ-ACK limit of 28 cycles would then keep one cycle in hand, and
+the CQI/PCI limit four.
 
 Port budgets outside the block are 2.9 ns on the west edge, 3.25 ns on the east edge and 20 ns
 for the ring, each way. ``fin_ready``, ``wgt_ready`` and ``res_valid`` come straight from

@@ -21,7 +21,7 @@ if {[catch {
   exit 1
 }
 
-source [file join [file dirname [info script]] register_displacement.tcl]
+source [file join [file dirname [info script]] .. flow register_displacement.tcl]
 file mkdir [file dirname $::env(REPORT)]
 if {[catch {register_displacement [ord::get_db_block] $::env(SITES) $::env(REPORT)} result]} {
   puts "FAIL  register displacement: cannot measure: $result"

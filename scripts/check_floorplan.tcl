@@ -414,9 +414,15 @@ proc next_links {net} {
 
 set ring [clock_registers clk_ring]
 set core_clock [clock_registers clk_core]
+
+# Spare flops (spare_*) are held in reset with their clock tied and belong to no chain.
 set total 0
+set spares {}
 foreach inst [$block getInsts] {
-  if {[is_scan_register $inst]} {
+  if {![is_scan_register $inst]} continue
+  if {[string match spare_* [plain_name $inst]]} {
+    lappend spares $inst
+  } else {
     incr total
   }
 }
@@ -483,11 +489,17 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   lappend lengths "$chain:[join [dict keys $domains] /]:$length"
 }
-if {[dict size $visited] != $total} {
-  lappend problems "[expr {$total - [dict size $visited]}] of $total scan registers in no chain"
+set chained_spares [lmap inst $spares {expr {[dict exists $visited [$inst getId]] ? [plain_name $inst] : [continue]}}]
+if {$chained_spares ne {}} {
+  lappend problems "spare flops in a chain: [lrange $chained_spares 0 4]"
+}
+set chained [expr {[dict size $visited] - [llength $chained_spares]}]
+if {$chained != $total} {
+  lappend problems "[expr {$total - $chained}] of $total scan registers in no chain"
 }
 result scan_chains [expr {$problems eq {}}] \
-  "eight chains, clk_ring apart from clk_core ([join $lengths " "]): [expr {$problems eq {} ? "complete" : [lrange $problems 0 5]}]"
+  "eight chains, clk_ring apart from clk_core ([join $lengths " "]): [expr {$problems eq {} ? "complete" : [lrange $problems 0 5]}],\
+  [llength $spares] spare flops, [llength $chained_spares] of them chained"
 
 puts "$failures checks failed"
 exit [expr {$failures > 0}]

@@ -170,11 +170,22 @@ if {$part eq "netlist"} {
     report_parasitic_annotation -report_unannotated
   }
   set unloaded 0
+  set open_spares 0
   foreach line [split $annotation \n] {
     if {![regexp {^ (\S+)$} $line -> name]} {
       continue
     }
-    set net [get_nets -of_objects [get_pins $name]]
+    # Spare cells (spare_*) leave their outputs open, and no other output may be. The timer
+    # gives a pin without a net the net NULL.
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net in {"" NULL}} {
+      if {[string match spare_* $name]} {
+        incr open_spares
+      } else {
+        fail "$name drives no net"
+      }
+      continue
+    }
     set loads [concat [get_pins -of_objects $net -filter "direction == input"] \
       [get_ports -of_objects $net -filter "direction == output"]]
     if {[llength $loads]} {
@@ -184,7 +195,7 @@ if {$part eq "netlist"} {
     }
   }
   say "netlist: [llength [get_cells *]] instances, $mode constraints, $corner parasitics,\
-    $unloaded drivers without load nor parasitics"
+    $unloaded drivers without load nor parasitics, $open_spares open spare outputs"
   finish "hand-off netlist, $mode constraints and $corner parasitics read together"
 }
 

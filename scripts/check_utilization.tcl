@@ -25,11 +25,13 @@ if {[catch {
 set block [ord::get_db_block]
 
 # areas
-# Fill and decap cells are left out, as in the floorplan's sizing, and reported apart.
+# Fill and decap cells are left out, as in the floorplan's sizing, and reported apart. Spare
+# cells (spare_*) take their rows like any other cell and count with them, and are also given
+# on their own line.
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
-array set area {cells 0.0 macros 0.0 fill 0.0}
-array set count {cells 0 macros 0 fill 0}
+array set area {cells 0.0 macros 0.0 fill 0.0 spares 0.0}
+array set count {cells 0 macros 0 fill 0 spares 0}
 set unplaced {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -45,6 +47,10 @@ foreach inst [$block getInsts] {
   }
   set area($kind) [expr {$area($kind) + double([$master getWidth]) * [$master getHeight]}]
   incr count($kind)
+  if {$kind eq "cells" && [string match spare_* [$inst getName]]} {
+    set area(spares) [expr {$area(spares) + double([$master getWidth]) * [$master getHeight]}]
+    incr count(spares)
+  }
 }
 if {$core_area <= 0 || $count(cells) == 0} {
   puts "FAIL  utilization: $::env(DEF) has no core rows or no cells"
@@ -66,6 +72,7 @@ set lines [list \
   "design [$block getName], [file tail $::env(DEF)]" \
   [format "%-12s %8s %12s %8s" part count "area mm2" "% core"] \
   [format "%-12s %8d %12s %8s" cells $count(cells) [mm2 $area(cells)] [share $area(cells)]] \
+  [format "%-12s %8d %12s %8s" "  spares" $count(spares) [mm2 $area(spares)] [share $area(spares)]] \
   [format "%-12s %8d %12s %8s" macros $count(macros) [mm2 $area(macros)] [share $area(macros)]] \
   [format "%-12s %8s %12s %8s" "cells+macros" "" [mm2 [expr {$area(cells) + $area(macros)}]] [format %.2f $utilization]] \
   [format "%-12s %8d %12s %8s" fill $count(fill) [mm2 $area(fill)] [share $area(fill)]] \

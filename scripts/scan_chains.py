@@ -157,8 +157,12 @@ def main():
                               f"'{{{', '.join(map(str, lengths))}}};\n")
 
         wrong = []
+        spares = []
         if args.netlist:
             netlist = read_netlist(args.netlist)
+            # spare flops are held in reset beside the chains and must be in none of them
+            spares = sorted(name for name, (cell, pins) in netlist[0].items()
+                            if "SCD" in pins and name.startswith("spare_"))
             for chain, recorded in enumerate(chains):
                 try:
                     start, traced, inversions = trace(netlist, chain)
@@ -167,6 +171,10 @@ def main():
                         problem = f"chain {chain}: starts at {start}"
                     elif inversions % 2:
                         problem = f"chain {chain}: inverted by {inversions} inverters"
+                    chained_spares = [name for name in traced if name.startswith("spare_")]
+                    if chained_spares:
+                        print(f"chain {chain}: holds spare flops {' '.join(chained_spares[:5])}")
+                        problem = problem or f"chain {chain}: holds {len(chained_spares)} spare flops"
                 except Failure as error:
                     problem = str(error)
                 if problem:
@@ -175,6 +183,7 @@ def main():
                 else:
                     print(f"chain {chain}: {len(traced)} registers traced in recorded order, "
                           f"{inversions} inverters")
+            print(f"spare flops: {len(spares)}, in no chain unless named above")
     except (Failure, OSError) as error:
         print(f"error: {error}")
         print(f"FAIL scan_chains: {error}")
@@ -183,7 +192,8 @@ def main():
     if wrong:
         print(f"FAIL scan_chains: chains {' '.join(map(str, wrong))}")
         return 1
-    traced = "traced in the netlist" if args.netlist else "not traced"
+    traced = (f"traced in the netlist, {len(spares)} spare flops in none" if args.netlist
+              else "not traced")
     print(f"PASS scan_chains: {len(chains)} chains as recorded, {traced}")
     return 0
 

@@ -2,6 +2,8 @@
 
 module reset_x_tb;
 
+  `include "spare_flops.svh"
+
   localparam real CORE_PERIOD = 6.51;
   localparam real RING_PERIOD = 50.0;
   localparam int CORE_RESET_CYCLES = 16;
@@ -68,6 +70,10 @@ module reset_x_tb;
   wire [OUTPUTS-1:0] watched = {scan_out, bist_fail, bist_done, ring_data_out, res_valid,
                                 wgt_ready, fin_ready};
 
+  // spare flops of a layout netlist are held in reset, so their outputs must be known too
+  localparam int SPARE_SLOTS = SPARE_FLOPS > 0 ? SPARE_FLOPS : 1;
+  wire [SPARE_SLOTS-1:0] spare_outputs = `SPARE_FLOP_OUTPUTS;
+
   function automatic string output_name(int index);
     if (index >= 6)
       return $sformatf("scan_out[%0d]", index - 6);
@@ -86,6 +92,7 @@ module reset_x_tb;
   int unknown_samples [OUTPUTS];
   realtime first_unknown [OUTPUTS];
   logic [OUTPUTS-1:0] seen_one = '0;
+  int spare_unknown_samples [SPARE_SLOTS];
 
   // outputs change only at clock edges, so each is sampled mid-cycle in both domains
   always @(negedge clk_core or negedge clk_ring) begin
@@ -100,16 +107,22 @@ module reset_x_tb;
           seen_one[i] = 1'b1;
         end
       end
+      for (int i = 0; i < SPARE_FLOPS; i++)
+        if ($isunknown(spare_outputs[i]))
+          spare_unknown_samples[i]++;
     end
   end
 
   initial begin
     int failed;
+    int spares_unknown;
     string names;
     realtime released;
 
     for (int i = 0; i < OUTPUTS; i++)
       unknown_samples[i] = 0;
+    for (int i = 0; i < SPARE_SLOTS; i++)
+      spare_unknown_samples[i] = 0;
 
     // both resets from power-up, each released after its minimum low time
     rst_core_n = 1'b0;
@@ -137,6 +150,18 @@ module reset_x_tb;
       end
     end
 
+    spares_unknown = 0;
+    for (int i = 0; i < SPARE_FLOPS; i++) begin
+      if (spare_unknown_samples[i] != 0) begin
+        $display("%s unknown in %0d of %0d samples", SPARE_FLOP_NAMES[i], spare_unknown_samples[i],
+                 samples);
+        names = {names, " ", SPARE_FLOP_NAMES[i]};
+        spares_unknown++;
+        failed++;
+      end
+    end
+    $display("spare flops: %0d of %0d known", SPARE_FLOPS - spares_unknown, SPARE_FLOPS);
+
     // a run in which the sweep never ends has not shown the block out of reset
     if (!seen_one[0] || !seen_one[1]) begin
       $error("fin_ready and wgt_ready did not rise within %0d clk_core cycles", WATCH_CYCLES);
@@ -145,8 +170,8 @@ module reset_x_tb;
     end
 
     if (failed == 0) begin
-      $display("PASS reset_x: %0d outputs known in %0d samples over %0d clk_core cycles after release at %0.2f ns",
-               OUTPUTS, samples, WATCH_CYCLES, released);
+      $display("PASS reset_x: %0d outputs and %0d spare flops known in %0d samples over %0d clk_core cycles after release at %0.2f ns",
+               OUTPUTS, SPARE_FLOPS, samples, WATCH_CYCLES, released);
     end else begin
       $error("unknown outputs after reset");
       $display("FAIL reset_x:%s", names);

@@ -1,8 +1,8 @@
 # register displacement
-# A register is held when it lies within two rows and 20 um of its assigned site, as after
-# detailed placement. A slice register is in bounds when it lies within the box of its slice's
-# sites, widened by the same two rows and 20 um. A register of the sites file that the design
-# lacks is neither held nor in bounds.
+# A register is held when it lies within two rows and 20 um of its assigned site. A slice
+# register is in bounds when it lies within the box of its slice's sites, widened by the same two
+# rows and 20 um. A register of the sites file that the design lacks is neither held nor in
+# bounds. The flow's placement report and the displacement check both measure with this.
 proc register_displacement {block sites_file report_file} {
   set row_limit [expr {2 * 3.78 + 0.001}]
   set x_limit 20.0
