@@ -2,12 +2,13 @@ source flow/libraries.tcl
 open_routed_stage $build/8_cts.odb
 
 # layers
-# Metal2 carries most pin access, so it keeps the most room, and Metal4 and Metal5 are nearly
-# free above the macros and the grid. Signals stay on Metal2 to Metal5.
+# Larger adjustments left too little room in the gaps between macros and along the channels,
+# and the global routes took nets around whole tiers that the detailed router then laid
+# straight, so the estimates read those paths up to 0.6 ns slow.
 set_routing_layers -signal Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.15
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
 
 global_route -congestion_report_file $reports/9_congestion.rpt -verbose
 

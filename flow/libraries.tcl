@@ -30,6 +30,19 @@ proc open_routed_stage {odb} {
   set_propagated_clock [all_clocks]
   source $::env(PLATFORM_DIR)/setRC.tcl
   source $::env(PNR_HOOKS)/wire_estimates.tcl
+
+  # via resistance of the technology LEF, which extraction and sign-off use
+  # The platform script gives 2 ohm a cut, and estimates on the global routes then read the
+  # resistance of short nets at a fifth of the extracted value.
+  set lef [open $::env(TECH_LEF)]
+  set tech [read $lef]
+  close $lef
+  foreach cut {Via1 Via2 Via3 Via4} {
+    if {![regexp "LAYER $cut\\s.*?\\n\\s+RESISTANCE (\\S+) ;" $tech -> ohms]} {
+      error "no resistance of $cut in the technology LEF"
+    }
+    set_layer_rc -via $cut -resistance [expr {$ohms / 1000.0}]
+  }
 }
 
 # worst and total slack at both corners, into an open report and the log
