@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+
+class Failure(Exception):
+    pass
+
+
+def rename(text, old, new):
+    pattern = re.compile(r"\b" + re.escape(old) + r"\b")
+    text, count = pattern.subn(new, text)
+    if count == 0:
+        raise Failure(f"{old} not found")
+    return text
+
+
+def in_reset(text, position):
+    """An assignment is a reset when the nearest condition above it tests rst_n low."""
+    conditions = re.findall(r"\bif\s*\(([^\n]*)\)", text[:position])
+    return bool(conditions) and re.fullmatch(r"\s*!\s*rst_n\s*", conditions[-1]) is not None
+
+
+def reset_assignment(text, register):
+    """The declaration of a register and the constant that it takes in reset."""
+    declaration = re.compile(r"^(\s*)reg\s*(\[[^\]]*\])?\s*" + re.escape(register) + r"\s*;", re.M)
+    declarations = list(declaration.finditer(text))
+    if len(declarations) != 1:
+        raise Failure(f"register {register} declared {len(declarations)} times")
+
+    constant = r"(\d*'[bdh][0-9a-fA-F_]+|\{\s*\w+\s*\{\s*1'b[01]\s*\}\s*\})"
+    assignment = re.compile(r"^\s*" + re.escape(register) + r"\s*<=\s*" + constant + r"\s*;", re.M)
+    resets = [match for match in assignment.finditer(text) if in_reset(text, match.start())]
+    if len(resets) != 1:
+        raise Failure(f"{len(resets)} reset assignments to {register}")
+    return declarations[0], resets[0]
+
+
+def hold(text, register):
+    declaration, reset = reset_assignment(text, register)
+    return text[:reset.start(1)] + register + text[reset.end(1):]
+
+
+def free(text, register):
+    # the reset lies below the declaration, so it is rewritten first
+    declaration, reset = reset_assignment(text, register)
+    name = f"{register}_free"
+    text = text[:reset.start(1)] + name + text[reset.end(1):]
+    indent, width = declaration.group(1), declaration.group(2)
+    line = f"{indent}(* anyseq *) wire {width + ' ' if width else ''}{name};\n"
+    end = declaration.end() + 1
+    return text[:end] + line + text[end:]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes a copy of an RTL file in which one "
+                                     "register loses its reset, for the proofs of mutants.")
+    parser.add_argument("source")
+    parser.add_argument("copy")
+    parser.add_argument("--rename", nargs=2, action="append", default=[], metavar=("OLD", "NEW"),
+                        help="a module name, at its declaration and its instances")
+    change = parser.add_mutually_exclusive_group(required=True)
+    change.add_argument("--hold", metavar="REGISTER", help="keeps its value through reset")
+    change.add_argument("--free", metavar="REGISTER",
+                        help="takes a free value (Yosys's anyseq) while in reset")
+    args = parser.parse_args()
+
+    try:
+        with open(args.source) as source:
+            text = source.read()
+        for old, new in args.rename:
+            text = rename(text, old, new)
+        text = hold(text, args.hold) if args.hold else free(text, args.free)
+        with open(args.copy, "w") as copy:
+            copy.write(text)
+    except (Failure, OSError) as error:
+        print(f"error: {error}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
