@@ -27,6 +27,33 @@ if {$mode eq "func"} {
   # the slow clock-to-output delays.
   write_timing_model -scene $corner -library_name hsdpcch_$corner -cell_name hsdpcch $build/hsdpcch_$corner.lib
 
+  # corner of the view
+  # The writer takes its nominal conditions from the last library read, an SRAM model whose fast
+  # corner is at -55 C, so the header is set to the standard cells' corner and the comment names
+  # the conditions of both kinds of arc.
+  set libraries [expr {$corner eq "slow" ? $::env(LIB_SLOW) : $::env(LIB_FAST)}]
+  set conditions {}
+  foreach lib [list [lindex $libraries 0] [lindex $libraries end]] {
+    set file [open $lib]
+    set text [read $file 20000]
+    close $file
+    regexp {nom_voltage\s*:\s*([-0-9.]+)} $text -> voltage
+    regexp {nom_temperature\s*:\s*([-0-9.]+)} $text -> temperature
+    lappend conditions $voltage $temperature
+  }
+  lassign $conditions cell_voltage cell_temperature sram_voltage sram_temperature
+  set file [open $build/hsdpcch_$corner.lib]
+  set view [read $file]
+  close $file
+  regsub {nom_temperature : [-0-9.]+;} $view "nom_temperature : $cell_temperature;" view
+  regsub {nom_voltage : [-0-9.]+;} $view "nom_voltage : $cell_voltage;" view
+  set comment "$corner corner: standard cells at $cell_voltage V and $cell_temperature C,\
+    SRAM arcs at $sram_voltage V and $sram_temperature C, no OCV derate"
+  regsub {comment : "";} $view "comment : \"$comment\";" view
+  set file [open $build/hsdpcch_$corner.lib w]
+  puts -nonewline $file $view
+  close $file
+
   # mean clock arrival at the registers
   # The port budgets count from it, and the view carries only the earliest and latest arrival,
   # so the top needs this figure to place its own launch and capture edges.

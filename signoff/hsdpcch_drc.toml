@@ -1,0 +1,36 @@
+include = "signoff/hsdpcch.limits.toml"
+design = "design.json"
+patience = 3
+
+# The kit's whole DRC deck on the block: the main rules and the extra rules, which the main
+# configuration (and a release of this size) leaves out. Only drc is run with this file, outside
+# CI (make check-drc-extra, about an hour on this die). The kit's density rules are not run: the
+# block carries no metal fill, which the chip adds.
+
+[files]
+synth = "build/hsdpcch/1_synth.v"
+def = "build/hsdpcch/final.def"
+gds = "build/hsdpcch/final.gds"
+
+[decks]
+extra_rules = true
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hsdpcch_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hsdpcch_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
