@@ -399,6 +399,9 @@ inactive and forces every SRAM enable off, so shifting writes no memory. ``scan_
 test enable of every clock gate, which opens the gate during shift. Clock gates are
 ``sg13g2_slgcp_1`` cells, one per combiner lane and one per slice.
 
+The 187 spare flip-flops (section Spare cells) are in no chain. Their clock, reset and scan
+inputs are tied low, so they are not scan-tested until a metal fix puts one to use.
+
 Floorplan
 ---------
 

@@ -71,16 +71,44 @@ L19    +0.140    -0.160     -0.037, -0.029                  -0.244, -0.334
 L20    +0.056    +0.028     +0.124, +0.342                  -0.049, -0.143
 =====  ========  =========  ==============================  ==============================
 
+L21 is the layout of release 1.1, the whole flow with these changes and the spare cells
+(``doc/plan.rst``, Spare cells):
+
+=====  ========  =========  ==============================  ==============================
+Run    Global    Extracted  Worst by the estimate           Worst by the extraction
+       route                (mean, mean of worst 20)        (mean, mean of worst 20)
+=====  ========  =========  ==============================  ==============================
+L21    -3.069    +0.027     +0.182, +0.727                  +0.012, -0.108
+=====  ========  =========  ==============================  ==============================
+
 In L19 and L20 the setup repair at global route was kept (2,285 resized gates in L19) instead of
 being taken back, and in L20 the extracted layout met setup before any routed repair. Global
 routing left 13 tracks over the adjusted capacity on 13 edges in L20.
 
+In L21 the extracted layout again met setup before the routed repair (+0.027 ns), but the
+global-route reading was -3.069 ns, and with it the repair at global route judged the target out
+of reach and took no step. The endpoint is ``u_soft_hub.load_soft[37]``, +0.630 ns extracted. Two
+gates of the hub that drive it stand on either side of the north inner tier, above and below
+bank 3 at x = 840 to 860 um, and the global routes of the two nets between them run 2,300 um
+round the tier where the detailed router goes through the gap between banks 3 and 4. Zero
+adjustment on Metal2 and Metal4 in the four gaps of the inner tiers left this reading unchanged
+(-3.046 ns), so the gaps are not what the global router lacks.
+
+The routed repair ended at +0.228 ns by its own reading and the extracted final layout at
++0.059 ns, on ``u_combine_scheduler.priority_mask[69]``, whose last two gates (``a22oi_1`` and
+``nand3_1``) each drive about 31 fF with slews near 0.5 ns. The same flow without the spare
+stage, run in a build of its own, ended at +0.275 ns, so the spares cost about 0.2 ns of setup
+margin on the scheduler, where groups displace its cells.
+
 Still open
 ----------
 
-* A few nets from the north lanes to the hub still take detours around the north inner tier.
-  Three ``u_soft_hub.load_soft`` endpoints read 2.1 to 2.3 ns slower on the global routes than
-  extracted, and they set the mean of the worst 20 by the estimate in L20.
+* Hub gates placed on both sides of the north inner tier give a few nets that the global routes
+  take round the tier. Three or four ``u_soft_hub.load_soft`` endpoints read 2 to 3.7 ns slower
+  on the global routes than extracted (L20, L21), and in L21 they kept the repair at global
+  route from acting.
+* The routed repair decides on the extraction before its own changes are rerouted. In L21 it
+  read +0.228 ns and the rerouted layout +0.059 ns.
 * The scheduler's long Metal5 nets still read about 0.1 ns optimistic (worst 20 by extraction,
   -0.143 ns). The estimate takes the kit's nominal capacitance at both corners, while the slow
   extraction adds 12%, and it does not count the steps around the via stacks.

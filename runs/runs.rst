@@ -45,6 +45,14 @@ L18  11b2e8f   global route   -0.922    -7.161    +0.074     2         n/a  3.14
 L18  11b2e8f   routed         +0.294    0.000     +0.107     2         0    3.14        two_slices.rst
 F4   01f53b9   sign-off       +0.294    0.000     +0.107     2         0    3.14        signoff_run.rst
 R1   b6b7313   release        +0.294    0.000     +0.107     2         0    3.14        release_1.0.rst
+L19  b6b7313+  global route   +0.140    0.000     +0.178     0         n/a  n/r         correlation.rst
+L19  b6b7313+  routed ‖       -0.160    -1.125    +0.260     0         0    n/r         correlation.rst
+L20  b6b7313+  global route   +0.056    0.000     +0.231     0         n/a  n/r         correlation.rst
+L20  b6b7313+  routed ‖       +0.028    0.000     +0.244     0         0    n/r         correlation.rst
+L21  7d2deb2   placement      +0.239    0.000     -0.417 †   n/a       n/a  n/r         correlation.rst
+L21  7d2deb2   clock tree     +0.321    0.000     +0.101     n/a       n/a  n/r         correlation.rst
+L21  7d2deb2   global route   -3.069    -6.626    -0.033     0         n/a  n/r         correlation.rst
+L21  7d2deb2   routed         +0.059    0.000     +0.107     0         0    3.17        correlation.rst
 ===  ========  =============  ========  ========  =========  ========  ===  ==========  ==================
 
 \* synthesis estimate of the layout. S1 is ``NUM_SLICES = 4``, S2 ``NUM_SLICES = 2``. Runs up to
@@ -53,6 +61,10 @@ F3 are four-slice layouts, L10 on are two-slice layouts.
 † ideal clocks, before hold repair. Hold is the worst of both corners, setup is at slow.
 
 ‡ timed on the router's own extraction, which proved optimistic (extraction.rst).
+
+‖ extracted, before the routed repair, at the slow corner; hold at slow. L19 and L20 start from
+the clock tree of L18, with the global-route changes of 7d2deb2 (L19 without the via
+resistance).
 
 Area is that of cells and macros, n/r where the run's database was not kept. Overflow counts tracks beyond the real capacity of a gcell
 edge. Global routing also reports edges over the capacity that its layer adjustments leave
