@@ -8,10 +8,11 @@ supply enters through the block's TopMetal1 straps, and the chip may route over 
 TopMetal2 only. The function is specified in *HS-DPCCH detector block specification*, and the
 ports, handshakes and configuration fields in *HS-DPCCH detector ports and registers*.
 
-Figures taken from the layout are those of run L18 (commit 11b2e8f) in ``build/hsdpcch``. In
-L18 the routed block meets setup by 0.294 ns at the slow corner (1.08 V, 125 C) and hold by
-0.107 ns at the fast corner (1.32 V, -40 C) in functional mode, on extracted parasitics with 5%
-OCV, and the router left no violation.
+Figures taken from the layout are those of run L21 (release 1.1, with spare cells) in
+``build/hsdpcch``, signed off by sign-off run F5, where no other run is named. Figures that name
+run L18 (release 1.0, commit 11b2e8f) come from that layout and were not measured again on L21.
+In L21 the routed block meets setup by 0.061 ns at the slow corner (1.08 V, 125 C) and hold by 0.107 ns at the fast corner (1.32 V, -40 C) in functional mode, on
+extracted parasitics with 5% OCV, and the router left no violation.
 
 Outline and pins
 ----------------
@@ -126,10 +127,10 @@ more room.
 
 The twelve SRAM clock pins hang on a branch of their own, with four delay buffers at its root,
 which reaches them ahead of the registers so that the read data reach the capture flops in
-time. After the tree, on placement parasitics, the branch led the mean register arrival by
-0.453 ns at slow (0.430 to 0.464 ns over the macros) and 0.185 ns at fast (0.143 to 0.202 ns).
-The lead is part of the block's own timing, and the chip's tree must not balance against it.
-In the block's timing with the OCV derate, the clk_core arrival at slow spreads from 0.575 ns
+time. In run L18, after the tree, on placement parasitics, the branch led the mean register
+arrival by 0.453 ns at slow (0.430 to 0.464 ns over the macros) and 0.185 ns at fast (0.143 to
+0.202 ns). The lead is part of the block's own timing, and the chip's tree must not balance against it.
+In L18's timing with the OCV derate, the clk_core arrival at slow spreads from 0.575 ns
 at the earliest SRAM clock pin to 2.092 ns at the latest register. The timing views carry only
 an earliest and a latest arrival, and neither is the figure to balance to.
 
@@ -236,17 +237,17 @@ A block strap collects 9 mA (36 mA allowed). Fed at its two ends alone it would 
 block's drop lies in its Metal1 rails and vias. A macro draws at most 9 mA, shared by at least
 two Metal5 pairs.
 
-On the layout of run L18, sign-off run F4 measured 69.1 mW on the testbench's workload at the
-typical corner (1.2 V, 25 C), of which 6.3 mW in the SRAMs and 18.4 mW in the clock network.
-At that power:
+On the layout of run L21, sign-off run F5 measured 69.6 mW on the testbench's workload at the
+typical corner (1.2 V, 25 C). On L18, sign-off run F4 measured 69.1 mW, of which 6.3 mW in the
+SRAMs and 18.4 mW in the clock network. At the power of L21:
 
 =====================================  ====================  ====================
 Figure                                 ``VDD``               ``VSS``
 =====================================  ====================  ====================
-worst drop, fed at the 372 crossings   1.12 mV (0.093%)      1.08 mV (0.090%)
-worst drop, fed along the straps       1.07 mV (0.089%)      1.04 mV (0.086%)
-worst Metal1 rail segment              0.161 of the limit    0.143 of the limit
-worst via, Via1 to TopVia1             0.023 of the limit    0.023 of the limit
+worst drop, fed at the 372 crossings   0.93 mV (0.078%)      1.02 mV (0.085%)
+worst drop, fed along the straps       0.92 mV (0.076%)      1.01 mV (0.084%)
+worst Metal1 rail segment              0.143 of the limit    0.126 of the limit
+worst via, Via1 to TopVia1             0.022 of the limit    0.023 of the limit
 worst Metal5 segment                   0.005 of the limit    0.005 of the limit
 worst TopMetal1 segment                0.008 of the limit    0.008 of the limit
 =====================================  ====================  ====================
@@ -257,7 +258,7 @@ share. Glitch power is not counted.
 Routing over the block
 ----------------------
 
-The abstract obstructs Metal1 to TopMetal1 over the whole outline, and the GDS of L18 holds no
+The abstract obstructs Metal1 to TopMetal1 over the whole outline, and the GDS of L21 holds no
 TopMetal2 shape (the script of ``make check-topmetal2``). The chip may route over the block on
 TopMetal2 only. It reaches the signal pins at the edges and the supply straps through TopVia2,
 and places no TopVia2 on the block except onto a supply strap of the same net.
@@ -306,7 +307,7 @@ stage of a synchronizer, so every ``scan_out`` bit is known after reset. The ord
 chain is the stitching record ``build/hsdpcch/scan_chains.txt``, and
 ``build/hsdpcch/reports/scan_chains.rpt`` summarizes it.
 
-In shift mode at 40 ns, sign-off run F4 measured a setup slack of 2.88 ns at the slow corner
+In shift mode at 40 ns, sign-off run F5 measured a setup slack of 3.15 ns at the slow corner
 and a hold slack of 0.107 ns at the fast corner.
 
 BIST
@@ -344,7 +345,7 @@ layout                  ``final.gds``                   one top cell, of the LEF
 abstract                ``final.lef``                   170 signal pins, equal to the netlist's
                                                         ports in name and direction, each on its
                                                         edge, and both supply pins
-netlist                 ``final.v``                     119,825 instances, read with the func
+netlist                 ``final.v``                     121,510 instances, read with the func
                                                         constraints and slow parasitics and with the
                                                         shift constraints and fast parasitics,
                                                         every driver with a load annotated
@@ -357,8 +358,8 @@ SDC, func and shift     ``hsdpcch_func.sdc``,           read with the netlist
 mean clock arrival      ``hsdpcch_slow_latency.txt``,   used by the budget check
                         ``hsdpcch_fast_latency.txt``
 slice placement         ``register_place.tcl``          not run, a copy of the flow's script
-displacement            ``displacement_routed.rpt``     6,728 of the 6,730 placed pipeline
-                                                        registers (99.97%) within two rows and
+displacement            ``displacement_routed.rpt``     6,729 of the 6,730 placed pipeline
+                                                        registers (99.99%) within two rows and
                                                         20 um of their sites, against 95%
 spare cells             ``spare_cells.txt``             not read, the list of spare cells of the
                                                         final database
@@ -366,7 +367,7 @@ spare cells             ``spare_cells.txt``             not read, the list of sp
 
 The slice placement script puts the capture, lane and transform registers at their sites
 before global placement, and is needed only to place the block again from its netlist. The
-routed displacement report is the result it reached in L18.
+routed displacement report is the result it reached in L21.
 
 The budget check builds a bare top with one port for each pin, reads one corner's Liberty view,
 and propagates each clock through bare wires to the block's clock pin. The port budgets are
@@ -376,22 +377,22 @@ at the block's registers. An input's data reach the pin the budget after that ar
 output leaves the budget before the next edge for the path outside. The minimum is 0.1 ns for
 inputs and 0 for outputs, and the uncertainty is that of the block's timing. Inputs are driven
 by ``sg13g2_buf_4``, and outputs carry 10 fF (20 fF on ``res_*``). The smallest slack of each
-group in run L18, from ``build/hsdpcch/reports/handoff_check.rpt``:
+group in run L21, from ``build/hsdpcch/reports/handoff_check.rpt``:
 
 ==========  ===========================  ===========================
 Group       Slow                         Fast
 ==========  ===========================  ===========================
-``fin_*``   0.612 ns, ``fin_user[4]``    0.332 ns, ``fin_valid``
-            setup                        hold
-``wgt_*``   0.456 ns, ``wgt_data[45]``   0.162 ns, ``wgt_data[45]``
+``fin_*``   0.582 ns, ``fin_valid``      0.264 ns, ``fin_valid``
             hold                         hold
-``res_*``   0.612 ns, ``res_data[31]``   0.224 ns, ``res_data[31]``
-            early                        early
-``ring_*``  1.125 ns, ``ring_shift``     0.477 ns, ``ring_shift``
+``wgt_*``   0.544 ns, ``wgt_data[45]``   0.228 ns, ``wgt_data[45]``
             hold                         hold
-``bist_*``  0.655 ns, ``bist_start``     0.319 ns, ``bist_start``
+``res_*``   0.652 ns, ``res_ready``      0.269 ns, ``res_data[16]``
+            setup                        early
+``ring_*``  1.387 ns, ``ring_shift``     0.572 ns, ``ring_shift``
             hold                         hold
-``scan_*``  0.486 ns, ``scan_in[0]``     0.189 ns, ``scan_in[1]``
+``bist_*``  0.642 ns, ``bist_start``     0.434 ns, ``bist_fail``
+            setup                        early
+``scan_*``  0.485 ns, ``scan_in[1]``     0.181 ns, ``scan_in[1]``
             hold                         hold
 ==========  ===========================  ===========================
 
@@ -432,7 +433,7 @@ Several views are estimates or were checked only in part:
   clock arrival is taken on the same parasitics.
 * The GDS is compared with the abstract only by its top cell name and outline. Its DRC and LVS,
   the equivalence of ``final.v`` with the RTL and the scan shift simulation are those of
-  sign-off run F4 and ``make signoff`` on L18.
+  sign-off run F5 and ``make signoff`` on L21.
 * The SDC files are the block's own constraints. They keep the OCV derate, and their port
   delays refer to the clock pin of a register inside the block at the mean arrival, so they fit
   the block's netlist and not a top.
@@ -485,7 +486,7 @@ not yet been carried out on the block.
 Open items
 ----------
 
-The layout of run L18 is signed off: sign-off run F4 ended in SIGNOFF PASS, and the project's
+The layout of run L21 is signed off: sign-off run F5 ended in SIGNOFF PASS, and the project's
 own checks passed on it. Each open item of the design has its row in ``signoff/pending``:
 
 =========================  ===================================================================
@@ -500,8 +501,8 @@ Row                        Item
                            the typed-in (20,5) basis.
 ``mutant-survivors``       Two mutants survive the bench within the bars: the second stage of
                            the core's toggle synchronizer and slice 1's CQI type register, each
-                           without its reset. Neither can change an output as far as has been
-                           found, and neither has a test that catches it.
+                           without its reset. ``make prove-mutants`` proves that neither can
+                           change an output from reset, so no test can catch them.
 =========================  ===================================================================
 
 The reference model of the testbench shares the code tables, so the bench cannot find an error
