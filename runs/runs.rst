@@ -53,7 +53,7 @@ L21  7d2deb2   placement      +0.239    0.000     -0.417 †   n/a       n/a  n/
 L21  7d2deb2   clock tree     +0.321    0.000     +0.101     n/a       n/a  n/r         correlation.rst
 L21  7d2deb2   global route   -3.069    -6.626    -0.033     0         n/a  n/r         correlation.rst
 L21  7d2deb2   routed         +0.059    0.000     +0.107     0         0    3.17        correlation.rst
-F5   4847c8d   sign-off       +0.061    0.000     +0.107     0         0    3.17        release_1.1.rst
+F5   04908fb   sign-off       +0.061    0.000     +0.107     0         0    3.17        release_1.1.rst
 R2   435309c   release        +0.061    0.000     +0.107     0         0    3.17        release_1.1.rst
 ===  ========  =============  ========  ========  =========  ========  ===  ==========  ==================
 
