@@ -23,7 +23,7 @@ equiv_list = [$(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(patsubst %,'
 # scan_out is left out, because the RTL ties it low and the chains are stitched in layout.
 $(EQUIV_INPUTS)/ref.v: FORCE
 	@mkdir -p $(@D)
-	$(SYNTH) ref --top $(DESIGN) -G NUM_SLICES=$(NUM_SLICES) $(addprefix --lib ,$(LIB_SLOW)) \
+	$(SYNTH) ref --top $(DESIGN) -D HSDPCCH_NUM_SLICES=$(NUM_SLICES) $(addprefix --lib ,$(LIB_SLOW)) \
 		--remove-port scan_out --threads $(EQUIV_THREADS) --findings $(EQUIV_DIR)/ref.findings \
 		-o $@ $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
 

@@ -18,7 +18,7 @@ set_dont_use {
 }
 
 # design
-read_rtl -top $env(DESIGN) -parameter NUM_SLICES=$env(NUM_SLICES) {*}$env(RTL)
+read_rtl -top $env(DESIGN) -define HSDPCCH_NUM_SLICES=$env(NUM_SLICES) {*}$env(RTL)
 
 # every unit keeps its own module, so that equal pipeline registers of the lanes and slices
 # stay apart and each cell can be counted by unit.
