@@ -1,8 +1,24 @@
+# level: hsdpcch, the two-slice block (design.json), or hsdpcch4, the four-slice derivative
+# (designs/hsdpcch4.json). Both have the top module hsdpcch; the slice count is the define
+# HSDPCCH_NUM_SLICES of the level's design description, two where it sets none.
+LEVEL := hsdpcch
 DESIGN := hsdpcch
-NUM_SLICES := 2
+DESIGN_JSON := $(if $(filter hsdpcch,$(LEVEL)),design.json,designs/$(LEVEL).json)
+NUM_SLICES := $(shell python3 -c 'import json, sys; \
+	print(json.load(open(sys.argv[1])).get("defines", {}).get("HSDPCCH_NUM_SLICES", 2))' $(DESIGN_JSON))
+ifeq ($(NUM_SLICES),)
+$(error no slice count read from $(DESIGN_JSON))
+endif
 THREADS := 8
 
-BUILD := build/$(DESIGN)
+BUILD := build/$(LEVEL)
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+
+# SPARES=0 runs the same flow with no spare groups, in a folder of its own, to measure their cost.
+SPARES := 1
+ifeq ($(SPARES),0)
+BUILD := build/$(LEVEL)_no_spares
+endif
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
@@ -38,7 +54,7 @@ SDC_SHIFT := constraints/hsdpcch_shift.sdc
 SDC_FLOW := constraints/hsdpcch_flow.sdc
 SDC_PORTS := constraints/hsdpcch_ports.sdc
 
-export DESIGN NUM_SLICES THREADS BUILD REPORTS PLATFORM_DIR
+export LEVEL DESIGN NUM_SLICES SPARES THREADS BUILD REPORTS PLATFORM_DIR
 export TECH_LEF CELL_LEF MACRO_LEF LIB_SLOW LIB_FAST RTL SDC_FUNC SDC_SHIFT SDC_FLOW
 
 .PHONY: all synth floorplan scan place timing cts grt route eco fill final handoff gds picture clean FORCE
@@ -101,7 +117,8 @@ $(eval $(call layout_stage,3_scan.odb,flow/scan_swap.tcl,$(BUILD)/2_floorplan.od
 $(eval $(call layout_stage,4_regplace.odb,flow/register_place.tcl,$(BUILD)/3_scan.odb))
 $(eval $(call layout_stage,5_gplace.odb,flow/global_place.tcl,$(BUILD)/4_regplace.odb $(BUILD)/register_sites.txt $(LAYOUT_SDC)))
 $(eval $(call layout_stage,6_stitch.odb,flow/scan_stitch.tcl,$(BUILD)/5_gplace.odb))
-$(eval $(call layout_stage,6_spares.odb,flow/spares.tcl,$(BUILD)/6_stitch.odb))
+SPARES_SCRIPT := flow/spares.tcl
+$(eval $(call layout_stage,6_spares.odb,$(SPARES_SCRIPT),$(BUILD)/6_stitch.odb $(LAYOUT_SDC)))
 $(eval $(call layout_stage,7_dplace.odb,flow/detail_place.tcl,$(BUILD)/6_spares.odb $(BUILD)/register_sites.txt \
 	flow/register_displacement.tcl))
 
@@ -222,15 +239,15 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_FILES)
 
 # hand-off views read as a top reads them, against the port budgets of sign-off
 HANDOFF_CHECK := scripts/check_handoff.sh scripts/check_handoff.tcl scripts/check_handoff_gds.py \
-	scripts/port_budgets.py signoff/hsdpcch.toml signoff/hsdpcch.limits.toml
+	scripts/port_budgets.py $(SIGNOFF_CONFIG) signoff/hsdpcch_common.toml signoff/$(LEVEL).limits.toml
 
 $(REPORTS)/handoff_check.rpt: $(HANDOFF)/manifest.txt $(HANDOFF_CHECK)
 	@mkdir -p $(@D)
-	scripts/check_handoff.sh $(HANDOFF) $(BUILD)/handoff_check signoff/hsdpcch.toml | tee $@
+	scripts/check_handoff.sh $(HANDOFF) $(BUILD)/handoff_check $(SIGNOFF_CONFIG) | tee $@
 
 .PHONY: placement-picture handoff-test
 handoff-test: $(REPORTS)/handoff_check.rpt scripts/check_handoff_test.py
-	python3 scripts/check_handoff_test.py $(HANDOFF) $(BUILD)/handoff_test signoff/hsdpcch.toml
+	python3 scripts/check_handoff_test.py $(HANDOFF) $(BUILD)/handoff_test $(SIGNOFF_CONFIG)
 
 # GDS merge of the routed DEF with the cell and SRAM layouts
 CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
@@ -273,7 +290,7 @@ correlation: scripts/correlation_paths.tcl scripts/correlation_report.py $(BUILD
 	scripts/correlation_report.py $(CORRELATION)/estimate.txt $(CORRELATION)/extracted.txt | tee $(REPORTS)/correlation.rpt
 
 # floorplan and scan targets of the placed design
-.PHONY: check-floorplan check-floorplan-test early function signoff ci
+.PHONY: check-floorplan check-floorplan-test early function function-faults signoff ci
 check-floorplan: $(BUILD)/7_dplace.def
 	DEF=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl | tee $(REPORTS)/check_floorplan.rpt
 
@@ -284,13 +301,15 @@ check-floorplan-test: $(BUILD)/7_dplace.def
 # The early run judges the constraints and the placed design, the function run the RTL and its
 # benches, and the full run the routed layout. Each run gets a folder of its own, since a run
 # empties its folder first.
-SIGNOFF_CONFIG := signoff/hsdpcch.toml
-
 early: $(BUILD)/7_dplace.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff_early
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
+
+# the function run with the faults that need no layout (the four-slice level's bench fault)
+function-faults:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff_function
 
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff
@@ -302,10 +321,12 @@ signoff: gds
 check-drc-extra: gds
 	signoff run signoff/hsdpcch_drc.toml --only drc --out $(BUILD)/signoff_drc
 
-# continuous integration: the flow to GDS, the function sign-off and the project's own checks
+# continuous integration: the flow to GDS, the function sign-off of both levels with the
+# four-slice bench fault, and the project's own checks on the two-slice layout
 ci:
 	$(MAKE) tools-check
 	$(MAKE) function
+	$(MAKE) LEVEL=hsdpcch4 function-faults
 	$(MAKE) gds
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-test

@@ -4,11 +4,18 @@ read_kit_liberty
 read_verilog $build/1_synth.v
 link_design hsdpcch
 
-# outline, fixed at RTL freeze
+# outline of each level, fixed at its freeze
 # The two-slice RTL places as 2.003 mm2 of cells and 1.074 mm2 of macros, so 63% utilization
 # asks for a core of 4.884 mm2, which at 1.6:1 is 2,795.4 x 1,747.2 um: 5,823 sites by 462 rows.
-set core_width 2795.4
-set core_height 1746.36
+# The four-slice outline is derived the same way in the plan's four-slice floorplan section.
+set outlines {
+  2 {2795.4 1746.36}
+  4 {3243.3 2026.08}
+}
+if {![dict exists $outlines $::env(NUM_SLICES)]} {
+  error "no outline for $::env(NUM_SLICES) slices"
+}
+lassign [dict get $outlines $::env(NUM_SLICES)] core_width core_height
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {21 * $site_width}]

@@ -7,6 +7,7 @@ source $::env(PNR_HOOKS)/wire_estimates.tcl
 set_routing_layers -signal Metal2-Metal5
 
 set block [ord::get_db_block]
+set core_box [$block getCoreArea]
 
 # registers held at their sites
 # The placer would move PLACED cells, so the pipeline registers are fixed while the logic is
@@ -53,11 +54,32 @@ proc channel_box {inst} {
   return [list [$box xMin] [expr {min($edge, $facing)}] [$box xMax] [expr {max($edge, $facing)}]]
 }
 
+# A bank with no macro across its own channel (lane 7 of the wide four-slice core, whose tier
+# ends with the context bank at the core's east edge) would face the far tier across the band.
+# Its channel is as deep as the shallowest one of its tier.
+proc tier_channel_box {inst} {
+  global macros
+  set box [channel_box $inst]
+  set depth [expr {[lindex $box 3] - [lindex $box 1]}]
+  set edge_y [expr {[$inst getOrient] eq "MX" ? [[$inst getBBox] yMax] : [[$inst getBBox] yMin]}]
+  foreach other $macros {
+    if {[$other getOrient] ne [$inst getOrient]} continue
+    set other_y [expr {[$other getOrient] eq "MX" ? [[$other getBBox] yMax] : [[$other getBBox] yMin]}]
+    if {$other_y != $edge_y} continue
+    set other_box [channel_box $other]
+    set depth [expr {min($depth, [lindex $other_box 3] - [lindex $other_box 1])}]
+  }
+  if {[$inst getOrient] eq "MX"} {
+    return [list [lindex $box 0] $edge_y [lindex $box 2] [expr {$edge_y + $depth}]]
+  }
+  return [list [lindex $box 0] [expr {$edge_y - $depth}] [lindex $box 2] $edge_y]
+}
+
 set channel [dict create]
 foreach inst $macros {
   set name [plain_name $inst]
   if {[regexp {^(g_lane\[[0-9]+\])\.u_symbol_bank\.} $name -> unit] || [regexp {^(u_weight_bank)\.} $name -> unit]} {
-    dict set channel $unit [channel_box $inst]
+    dict set channel $unit [tier_channel_box $inst]
   }
 }
 
@@ -75,6 +97,44 @@ foreach inst [$block getInsts] {
   [dict get $regions $box] addInst $inst
 }
 puts "lane regions: [dict size $regions]"
+
+# hub region (four slices)
+# The hub feeds every slice, so its cells stay in the centre band between the two middle slices,
+# in the gap that the register placement leaves for it. In the two-slice block, which keeps its
+# released placement, some hub gates went north of the inner tier and their nets to the band
+# were wired round the macros.
+if {$::env(NUM_SLICES) > 2} {
+  set band_bottom [$core_box yMin]
+  set band_top [$core_box yMax]
+  foreach inst $macros {
+    set name [plain_name $inst]
+    set box [$inst getBBox]
+    if {[regexp {^g_lane\[[345]\]\.} $name]} {
+      set band_top [expr {min($band_top, [$box yMin])}]
+    } elseif {[regexp {^(g_lane\[[89]\]|u_threshold_unit)\.} $name]} {
+      set band_bottom [expr {max($band_bottom, [$box yMax])}]
+    }
+  }
+  set slice_width [expr {([$core_box xMax] - [$core_box xMin] - [ord::microns_to_dbu 700]) / $::env(NUM_SLICES)}]
+  set hub_left [expr {[$core_box xMin] + [ord::microns_to_dbu 240] + $::env(NUM_SLICES) / 2 * $slice_width}]
+  # The region is the 160 um gap, 500 um tall at the middle of the band, which the hub fills to
+  # about a third; cells of no region stay out of it.
+  set hub_middle [expr {($band_bottom + $band_top) / 2}]
+  set hub_half [ord::microns_to_dbu 250]
+  set hub_region [odb::dbRegion_create $block hub]
+  $hub_region setRegionType INCLUSIVE
+  odb::dbBox_create $hub_region $hub_left [expr {$hub_middle - $hub_half}] \
+    [expr {$hub_left + [ord::microns_to_dbu 160]}] [expr {$hub_middle + $hub_half}]
+  set hub_cells 0
+  foreach inst [$block getInsts] {
+    if {[string match {u_soft_hub.*} [plain_name $inst]]} {
+      $hub_region addInst $inst
+      incr hub_cells
+    }
+  }
+  dict set regions hub $hub_region
+  puts "hub region: $hub_cells cells"
+}
 
 # The scan enable tree is built by location after placement, so repair leaves scan_en alone
 # and its paths do not steer the placer.

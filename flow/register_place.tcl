@@ -111,6 +111,24 @@ proc channel_rows {inst} {
   return [expr {$gap / $row_height}]
 }
 
+# A bank with no macro across its own channel takes the shallowest channel of its tier, as the
+# lane regions of global placement do.
+proc tier_channel_rows {inst} {
+  global block
+  set rows [channel_rows $inst]
+  set box [$inst getBBox]
+  set edge_y [expr {[away $inst] > 0 ? [$box yMax] : [$box yMin]}]
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] getType] ne "BLOCK" || [$other getOrient] ne [$inst getOrient]} continue
+    set other_box [$other getBBox]
+    set other_y [expr {[away $other] > 0 ? [$other_box yMax] : [$other_box yMin]}]
+    if {$other_y == $edge_y} {
+      set rows [expr {min($rows, [channel_rows $other])}]
+    }
+  }
+  return $rows
+}
+
 # capture flops
 # Each data output drives exactly one register with no logic between, so the register is
 # found by the net rather than by name. Alternate bits go to the two rows. A capture flop
@@ -170,7 +188,7 @@ proc place_lane {bank} {
   set inst $macro($bank)
   set step [away $inst]
   set first [expr {[first_row $inst] + 3 * $step}]
-  set depth [expr {[channel_rows $inst] / 2 - 4}]
+  set depth [expr {[tier_channel_rows $inst] / 2 - 4}]
   set prefix "g_lane\[$bank\]"
   set registers [dict create]
   foreach cell [$block getInsts] {

@@ -1,5 +1,20 @@
 source flow/libraries.tcl
+
+# binding paths
+# Legalization pushes aside the cells that a group lands on. In the two-slice block, which
+# keeps its released groups, that cost the combine scheduler's paths 0.2 ns of setup. In the
+# four-slice derivative a group keeps clear of every cell of a path whose setup slack at this
+# placement is below the bound, given in ns by slice count.
+set clear_slack [dict get {2 {} 4 0.5} $::env(NUM_SLICES)]
+if {$clear_slack ne {}} {
+  read_kit_liberty
+}
 read_db $build/6_stitch.odb
+if {!$::env(SPARES)} {
+  puts "spare groups: none (SPARES=0)"
+  write_db $build/6_spares.odb
+  exit
+}
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -17,10 +32,12 @@ set tie_fanout 8
 # Columns are about 150 um wide. Rows follow the floorplan: the SRAM tiers and the bands between
 # them are cut apart at the macro edges, and a band taller than a tile is cut into rows of equal
 # height, so a channel is one row of tiles. A tile gets a group for every 800 cells, rounded, at
-# the centroids of equal parts of its cells, and a tile with fewer than 400 is left to the
+# the centroids of equal parts of its cells, and a tile with fewer than half that is left to the
 # coverage pass below. Ports count as cells, because their buffers are added later at the pins.
+# The four-slice core's groups are mostly set by the coverage pass, and its tiles get a group for
+# every 1,000 cells.
 set tile_pitch [ord::microns_to_dbu 150]
-set cells_per_group 800
+set cells_per_group [dict get {2 800 4 1000} $::env(NUM_SLICES)]
 set columns [expr {max(1, round(double([$core dx]) / $tile_pitch))}]
 set tile_width [expr {double([$core dx]) / $columns}]
 
@@ -149,6 +166,42 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] + $keep_x}] [expr {[$box yMax] + $keep_y}]]
 }
 
+# The cells of binding paths, widened by four sites and a row, are marked in bins of 5 um.
+set binding_cells 0
+set binding_paths 0
+set bin [ord::microns_to_dbu 5]
+set binding_bins [dict create]
+if {$clear_slack ne {}} {
+  read_sdc $::env(SDC_FLOW)
+  # the constraints set a variable of this name
+  set core [$block getCoreArea]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(PNR_HOOKS)/wire_estimates.tcl
+  estimate_parasitics -placement
+  set clear_x [expr {$site_width * 4}]
+  set clear_y $row_height
+  set seen [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max $clear_slack -group_path_count 20000 \
+      -endpoint_path_count 1] {
+    incr binding_paths
+    foreach point [get_property $path_end points] {
+      set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+      if {$name eq "" || [dict exists $seen $name]} continue
+      dict set seen $name 1
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] getType] eq "BLOCK"} continue
+      set box [$inst getBBox]
+      for {set bx [expr {([$box xMin] - $clear_x) / $bin}]} {$bx <= ([$box xMax] + $clear_x) / $bin} {incr bx} {
+        for {set by [expr {([$box yMin] - $clear_y) / $bin}]} {$by <= ([$box yMax] + $clear_y) / $bin} {incr by} {
+          dict set binding_bins $bx,$by 1
+        }
+      }
+      incr binding_cells
+    }
+  }
+  puts "binding paths below $clear_slack ns: $binding_paths, cells kept clear of: $binding_cells"
+}
+
 proc blocked {x y} {
   global zones core group_width group_height
   if {$x < [$core xMin] || $y < [$core yMin] || $x + $group_width > [$core xMax] ||
@@ -159,6 +212,21 @@ proc blocked {x y} {
     lassign $zone left bottom right top
     if {$x + $group_width > $left && $x < $right && $y + $group_height > $bottom && $y < $top} {
       return 1
+    }
+  }
+  return [on_binding $x $y]
+}
+
+proc on_binding {x y} {
+  global binding_bins bin group_width group_height
+  if {[dict size $binding_bins] == 0} {
+    return 0
+  }
+  for {set bx [expr {$x / $bin}]} {$bx <= ($x + $group_width - 1) / $bin} {incr bx} {
+    for {set by [expr {$y / $bin}]} {$by <= ($y + $group_height - 1) / $bin} {incr by} {
+      if {[dict exists $binding_bins $bx,$by]} {
+        return 1
+      }
     }
   }
   return 0
@@ -194,7 +262,32 @@ proc free_spot {x y} {
       }
     }
   }
+  # Off the binding cells, the nearest free spot within 60 um may be nearer than a zone's side.
+  global binding_offsets
+  if {[info exists binding_offsets]} {
+    foreach offset $binding_offsets {
+      lassign $offset distance dx dy
+      if {$best ne {} && $distance >= [lindex $best 0]} break
+      lassign [snap [expr {$x + $dx}] [expr {$y + $dy}]] spot_x spot_y
+      if {![blocked $spot_x $spot_y]} {
+        set best [list [expr {abs($spot_x - $x) + abs($spot_y - $y)}] $spot_x $spot_y]
+        break
+      }
+    }
+  }
   return [lrange $best 1 2]
+}
+
+if {[dict size $binding_bins] > 0} {
+  set binding_offsets {}
+  set reach_x [ord::microns_to_dbu 60]
+  set step_x [expr {$site_width * 10}]
+  for {set dx [expr {-$reach_x}]} {$dx <= $reach_x} {incr dx $step_x} {
+    for {set dy [expr {-16 * $row_height}]} {$dy <= 16 * $row_height} {incr dy $row_height} {
+      lappend binding_offsets [list [expr {abs($dx) + abs($dy)}] $dx $dy]
+    }
+  }
+  set binding_offsets [lsort -integer -index 0 $binding_offsets]
 }
 
 set row_orient [dict create]
@@ -305,8 +398,9 @@ set tile_groups $group
 # A cell farther than 120 um from every group gets a group at the centroid of the uncovered
 # cells around it. This serves sparse tiles and the edges of tiles, where the port buffers will
 # stand. Cells that global placement left over a macro are passed over, since legalization
-# moves them out.
-set reach [ord::microns_to_dbu 120]
+# moves them out. The four-slice core is 1.35 times as large, and at 130 um its groups stay
+# under 2% of the cells.
+set reach [ord::microns_to_dbu [dict get {2 120 4 130} $::env(NUM_SLICES)]]
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -388,6 +482,9 @@ puts $report [format "tiles: %d columns of %.1f um, %d rows, %d tiles with cells
   [expr {$tile_width / [$block getDbUnitsPerMicron]}] $rows [dict size $tiles]]
 puts $report "row bottoms (um): [lmap bottom $row_bottoms {format %.2f [ord::dbu_to_microns $bottom]}]"
 puts $report "groups: $group, $tile_groups at tile centroids and [expr {$group - $tile_groups}] for coverage, $skipped left out for want of a free spot"
+if {$clear_slack ne {}} {
+  puts $report "binding paths below $clear_slack ns at this placement: $binding_paths, with $binding_cells cells that groups keep clear of"
+}
 puts $report [format "spare cells: %d (%d tie cells), %.2f%% of %d cells" $spares $ties \
   [expr {100.0 * $spares / ($logic_cells + $spares)}] [expr {$logic_cells + $spares}]]
 close $report

@@ -1,5 +1,10 @@
+// The slice count of a level comes from its design description's define, two by default.
+`ifndef HSDPCCH_NUM_SLICES
+`define HSDPCCH_NUM_SLICES 2
+`endif
+
 module hsdpcch #(
-    parameter NUM_SLICES = 2
+    parameter NUM_SLICES = `HSDPCCH_NUM_SLICES
 ) (
     input  wire        clk_core,
     input  wire        clk_ring,

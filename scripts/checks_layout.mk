@@ -76,8 +76,8 @@ check-displacement-test: $(BUILD)/final.def $(BUILD)/register_sites.txt
 # FEED_PITCH. grid-feed-points writes those points from the routed DEF into the include of the
 # feed configuration, which is committed. check-grid-feed runs power and ir on that configuration
 # and judges the currents and the drop of that run.
-FEED_CONFIG := signoff/hsdpcch_feed.toml
-FEED_POINTS := signoff/hsdpcch_feed_points.toml
+FEED_CONFIG := signoff/$(LEVEL)_feed.toml
+FEED_POINTS := signoff/$(LEVEL)_feed_points.toml
 FEED_PITCH := 150
 FEED_RUN := $(BUILD)/signoff_feed
 

@@ -12,8 +12,9 @@ def entries(path, seen=()):
         sys.exit(f"port budgets: {path} includes itself")
     config = tomllib.loads(path.read_text())
     found = {"clock": [], "port": []}
-    if "include" in config:
-        included = entries(config["include"], seen + (path.resolve(),))
+    includes = config.get("include", [])
+    for include in [includes] if isinstance(includes, str) else includes:
+        included = entries(include, seen + (path.resolve(),))
         for kind in found:
             found[kind] += included[kind]
     timing = config.get("timing", {})
