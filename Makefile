@@ -73,8 +73,12 @@ fill: $(BUILD)/11_fill.odb
 final: $(BUILD)/final.def $(BUILD)/final.v $(REPORTS)/11_final_timing.rpt $(REPORTS)/spare_cells.rpt
 handoff: $(REPORTS)/handoff_check.rpt
 gds: $(BUILD)/final.gds
-picture: doc/layout.png
-placement-picture: doc/placement_units.png
+# pictures of the level's final layout, committed for the README
+PICTURE_SUFFIX := $(if $(filter hsdpcch,$(LEVEL)),,_$(LEVEL))
+LAYOUT_PICTURE := doc/layout$(PICTURE_SUFFIX).png
+UNITS_PICTURE := doc/placement_units$(PICTURE_SUFFIX).png
+picture: $(LAYOUT_PICTURE)
+placement-picture: $(UNITS_PICTURE)
 
 # content stamps
 # a stage depends on the stamp of its inputs, which is rewritten only when their content or the
@@ -264,11 +268,12 @@ $(BUILD)/final.gds: $(STAMPS)/final_gds.md5
 		-rd map=$(PLATFORM_DIR)/sg13g2.map > $(LOGS)/12_gds.log 2>&1 || { tail -n 20 $(LOGS)/12_gds.log; exit 1; }
 
 # layout picture for the README
-doc/layout.png: scripts/layout_picture.tcl $(BUILD)/final.def
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1
+$(LAYOUT_PICTURE): scripts/layout_picture.tcl $(BUILD)/final.def
+	PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
+		> $(LOGS)/layout_picture.log 2>&1
 
 # placement by unit, with the SRAM outlines
-doc/placement_units.png: scripts/placement_picture.py $(BUILD)/final.def
+$(UNITS_PICTURE): scripts/placement_picture.py $(BUILD)/final.def
 	@mkdir -p $(LOGS)
 	klayout -zz -r scripts/placement_picture.py -rd def=$(BUILD)/final.def -rd out=$@ -rd lefs="$(CELL_LEF) $(MACRO_LEF)" \
 		> $(LOGS)/placement_picture.log 2>&1 || { tail -n 20 $(LOGS)/placement_picture.log; exit 1; }

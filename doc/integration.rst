@@ -483,6 +483,51 @@ be the netlist synthesized from the changed RTL, which the equivalence check com
 changed layout. The unused spare cells need no entry in the configuration. This procedure has
 not yet been carried out on the block.
 
+Four-slice derivative
+---------------------
+
+``hsdpcch4`` is the same block with four decoder slices, for a chip that must clear 128 users
+ending on one boundary in about 1,100 cycles (1,073 in the bench, against 2,085 with two). It
+is built from the same RTL and flow (``make LEVEL=hsdpcch4``, views in
+``build/hsdpcch4/handoff``) and has the block's ports, pins, clocks, modes, port budgets,
+supply straps and latencies, so a chip can take either. Figures are those of layout run D9,
+signed off by run F6 (``runs/four_slices.rst``).
+
+======================================  ==============================  ==============================
+Item                                    ``hsdpcch``                     ``hsdpcch4``
+======================================  ==============================  ==============================
+decoder slices                          2                               4
+die                                     2,815.20 x 1,769.04 um          3,263.04 x 2,048.76 um
+                                        (4.980 mm2)                     (6.685 mm2)
+core origin                             (10.08, 11.34) um               (10.08, 11.34) um
+cells routed, spares included           121,498                         181,932
+spare groups                            187 (2,431 cells)               275 (3,575 cells)
+setup, slow, func                       +0.061 ns                       +0.099 ns
+hold, fast, func                        +0.107 ns                       +0.106 ns
+smallest port-budget slack              0.181 ns                        0.149 ns (``scan_in[0]``
+                                                                        hold, fast)
+clearance of a full boundary            2,085 cycles                    1,073 cycles
+======================================  ==============================  ==============================
+
+What differs for the chip:
+
+* The outline. The derivative is 447.84 um wider and 279.72 um taller. Its west pins keep
+  their order and pitch and centre on the middle of its west edge, its east pins on the middle
+  of its east edge, and its south pins start at the same place on the south edge, so each pin
+  moves with the edge it stands on. ``clk_core`` enters through the gap of the south outer tier
+  nearest the die centre, as in the block.
+* The supply straps. The TopMetal1 straps keep their pitch over the larger die, so the derivative
+  has 36 straps for each rail; the chip's TopMetal2 straps cross them at 504 VDD and 468 VSS
+  points (``signoff/hsdpcch4_feed_points.toml``).
+* The views. The hand-off holds the same views, of the same names (the top module is
+  ``hsdpcch`` in both), so a chip takes one level's folder, not both.
+* The spare cells. Groups stand farther from the cells of the paths that bind: the farthest
+  logic cell is 224 um from a group, 157 um at the 99th percentile (``spare_cells.txt``).
+
+The budget check of the derivative's views passed at both corners for all 164 budgeted pins. The
+Liberty views, SPEF, SDC and clock arrival files are written as for the block (section Hand-off
+views), with the same limits on what they hold.
+
 Open items
 ----------
 

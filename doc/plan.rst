@@ -790,14 +790,100 @@ four at the budget, which still leaves the block far below its 1.5%.
 Sizing parameter
 ----------------
 
-``NUM_SLICES`` sets the number of decoder slices. It is 2 in the design, and 2 to 6 are
-accepted. Only the hub, the threshold unit's slice arbiter and the context register set (two
-per slice) depend on it besides the slices themselves. The latency does not, while the
+``NUM_SLICES`` sets the number of decoder slices, 2 to 6. Its value comes from the define
+``HSDPCCH_NUM_SLICES`` of the level's design description, which the RTL, the bench and the flow
+read alike; where the description sets none, it is 2. No parameter is overridden and no file is
+copied for a level. Only the hub, the threshold unit's slice arbiter and the context register
+set (two per slice) depend on it besides the slices themselves. The latency does not, while the
 clearance of a full boundary scales with it (section Throughput).
 
 A slice synthesizes to about 26,400 cells. With two slices the block has 102,583 cells, the
 count nearest the specified size of about 108,000, and clears the worst boundary in 2,085 cycles
-against its target of 2,200. Four slices (157,345 cells) are a derivative for a chip that needs
-the 1,100-cycle clearance. They build from the same RTL with ``make NUM_SLICES=4``, but their
-outline, layout and sign-off are not part of this design. *Synthesis size and the number of
+against its target of 2,200. Four slices are the derivative ``hsdpcch4`` for a chip that needs
+the 1,100-cycle clearance (section Derivative: four slices). *Synthesis size and the number of
 decoder slices* records both settings.
+
+Derivative: four slices
+-----------------------
+
+The derivative ``hsdpcch4`` is the same RTL with ``HSDPCCH_NUM_SLICES`` = 4, set in
+``designs/hsdpcch4.json`` for the RTL and the bench, built with ``make LEVEL=hsdpcch4`` into
+``build/hsdpcch4`` and signed off with ``signoff/hsdpcch4.toml``. Its clocks, modes, ports and
+their budgets, supply layers, drop limit and latency limits are the block's; its clearance goal
+is 1,100 cycles.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of section Core size. Run D1 placed the four-slice RTL on an outline
+estimated from an earlier four-slice placement (3,231.36 x 2,018.52 um):
+
+===============================================  =============================================
+Item                                             Value
+===============================================  =============================================
+standard cells, placed, without spares           3.067 mm2 (180,745 cells with 3,497 spares)
+macros                                           1.074 mm2
+cells and macros A                               4.142 mm2
+core C = A / 0.63                                6.574 mm2
+core by the formula                              3,243.3 x 2,027.0 um
+core of the floorplan                            3,242.88 x 2,026.08 um (6,756 sites, 536 rows),
+                                                 6.570 mm2, 63.0% utilization, 1.601:1
+die                                              3,263.04 x 2,048.76 um, 6,685,186 um2
+===============================================  =============================================
+
+The die is held under 6,685,186 um2 by a goal of ``signoff/hsdpcch4.toml``, inside the locked
+7 mm2.
+
+Floorplan
+~~~~~~~~~
+
+The tiers, channels, pins and clock entry are those of the block (section Tiers and channels).
+The tiers start 240 um from the west core edge as before, so on the wider core they end 810 um
+short of the east edge, and the context bank, at the east core edge, no longer faces bank 7.
+Each bank's lane region and pipeline columns therefore take the shallowest channel of their
+tier, since without a facing macro lane 7's channel would reach across the band to the north
+inner tier. In run D2, before this rule, the region of lane 7 covered 784 x 1,300 um of the
+band, which other cells could not use, and slices 1 to 3 were pushed into the channels and the
+east end (-1.95 ns at global route).
+
+The band between the inner tiers is 1,307 um tall. The register placement gives each slice a
+field of 636 um: slices 0 and 1 west of a 160 um hub field, slices 2 and 3 east of it, and the
+threshold unit and result output in the 300 um at the east end, above the context bank. The hub
+sits where its fan-out to the four slices is shortest. Its cells are held in a region of the hub
+field, 500 um tall at the middle of the band, during global placement, so that none stands on
+the far side of an inner tier: in the block some hub gates went north of bank 3, and their
+nets to the band were wired round the tier at global route. The region applies to the
+derivative only, since the block keeps its released layout.
+
+Spare cells
+~~~~~~~~~~~
+
+The groups are those of section Spare cells, with three settings of the derivative:
+
+* At global placement the derivative times the design, and a group keeps clear of every cell of
+  a path with less than 0.5 ns of setup slack, widened by four sites and a row. In the block the
+  groups displaced the combine scheduler's cells and cost its paths about 0.2 ns.
+* Its tiles get a group for every 1,000 cells.
+* The coverage pass reaches 130 um. At 120 um the larger core took 286 to 298 groups, 2.04 to
+  2.12% of the cells.
+
+Runs D4 to D9 measured the cost at the slow corner, extracted after the routed repair:
+
+=====  =====================================  ======  ===========  ==========
+Run    Groups                                 Groups  Spare cells  Setup (ns)
+=====  =====================================  ======  ===========  ==========
+D5n    none                                   0       0            +0.194
+D4     clear 0.5 ns, 1,000 cells, 120 um      298     2.12%        +0.217
+D5     clear 0.3 ns, 1,100 cells, 120 um      291     2.07%        +0.063
+D6     clear 0.5 ns, 1,300 cells, 120 um      286     2.04%        +0.294
+D7     clear 0.5 ns, 1,200 cells, 120 um      294     2.10%        +0.163
+D8     clear 0.5 ns, 1,000 cells, 125 um      291     2.08%        +0.213
+D9     clear 0.5 ns, 1,000 cells, 130 um      275     1.97%        +0.099
+=====  =====================================  ======  ===========  ==========
+
+The combine scheduler binds in every run, with or without spares, and the spread between runs
+(0.06 to 0.29 ns) is that of placement, larger than any cost the groups show. D9 is the layout
+of record. Its 275 groups (3,575 cells, 825 of them tie cells) hold 1.97% of 181,932 placed
+cells. Groups kept clear of binding paths stand farther from the cells of those paths: the
+distance from a logic cell to its nearest group is at most 224 um, 157 um at the 99th
+percentile and 59 um at the median, against 121, 96 and 55 um in the block.

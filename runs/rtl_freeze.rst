@@ -76,3 +76,18 @@ At 1.6:1 a core of area C is ``sqrt(1.6 C)`` wide and ``sqrt(C / 1.6)`` tall, 3,
 configuration holds as the maximum of ``die_area_um2``. Placed setup in L8 was +0.441 ns at
 slow, and 11,273 of 11,274 pipeline registers (99.99%) lay within two rows and 20 um of their
 sites.
+
+Four-slice derivative
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of the derivative ``hsdpcch4`` is the block's, with ``HSDPCCH_NUM_SLICES`` = 4 from its
+design description; the define replaced the parameter's fixed value in ``rtl/hsdpcch.v`` and
+changed no logic at two slices (the block's synthesized netlist and routed DEF are byte for
+byte those of release 1.1). Run D1 placed it on the outline above, which the flow and the RTL
+have since outgrown: 3.067 mm2 of cells without spares and 1.074 mm2 of macros, 4.142 mm2,
+give a core of 3,242.88 x 2,026.08 um (6,756 sites, 536 rows, 63.0%, 1.601:1) and a die of
+3,263.04 x 2,048.76 um, 6,685,186 um2 (plan, section Derivative: four slices). The
+derivative's outline is fixed at that size from the commit that carries it into
+``flow/floorplan.tcl`` (release 1.2), and ``signoff/hsdpcch4.toml`` holds its die area as the
+maximum of ``die_area_um2``, inside the locked 7 mm2. The earlier figures above stay as the
+record of L8.

@@ -55,10 +55,25 @@ L21  7d2deb2   global route   -3.069    -6.626    -0.033     0         n/a  n/r 
 L21  7d2deb2   routed         +0.059    0.000     +0.107     0         0    3.17        correlation.rst
 F5   04908fb   sign-off       +0.061    0.000     +0.107     0         0    3.17        release_1.1.rst
 R2   435309c   release        +0.061    0.000     +0.107     0         0    3.17        release_1.1.rst
+D1   1a6868a+  placement      +0.139    0.000     n/r †      n/a       n/a  4.19        four_slices.rst
+D2   1a6868a+  global route   -1.945    -15.063   +0.022     0         n/a  n/r         four_slices.rst
+D3   1a6868a+  global route   +0.142    0.000     +0.042     0         n/a  n/r         four_slices.rst
+D4   1a6868a+  routed         +0.217    0.000     +0.109     0         0    n/r         four_slices.rst
+D5   1a6868a+  routed         +0.063    0.000     +0.112     0         0    n/r         four_slices.rst
+D5n  1a6868a+  routed         +0.194    0.000     +0.112     0         0    n/r         four_slices.rst
+D6   1a6868a+  routed         +0.294    0.000     +0.109     0         0    n/r         four_slices.rst
+D7   1a6868a+  routed         +0.163    0.000     +0.105     0         0    n/r         four_slices.rst
+D8   1a6868a+  routed         +0.213    0.000     +0.106     0         0    n/r         four_slices.rst
+D9   ee7644f   clock tree     +0.322    0.000     +0.100     n/a       n/a  n/r         four_slices.rst
+D9   ee7644f   global route   +0.022    0.000     +0.014     0         n/a  n/r         four_slices.rst
+D9   ee7644f   routed         +0.099    0.000     +0.106     0         0    4.24        four_slices.rst
+F6   ee7644f   sign-off       +0.100    0.000     +0.106     0         0    4.24        four_slices.rst
+F7   ee7644f   sign-off       +0.100    0.000     +0.106     0         0    4.24        four_slices.rst
 ===  ========  =============  ========  ========  =========  ========  ===  ==========  ==================
 
 \* synthesis estimate of the layout. S1 is ``NUM_SLICES = 4``, S2 ``NUM_SLICES = 2``. Runs up to
-F3 are four-slice layouts, L10 on are two-slice layouts.
+F3 are four-slice layouts, L10 to L21 two-slice layouts, and D1 to D9 layouts of the four-slice
+derivative ``hsdpcch4`` (F6 and F7 its sign-off runs).
 
 † ideal clocks, before hold repair. Hold is the worst of both corners, setup is at slow.
 

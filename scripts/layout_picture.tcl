@@ -21,4 +21,4 @@ foreach {control visible} {
   lappend view -display_option [list $control $visible]
 }
 file mkdir doc
-save_image -width 1000 {*}$view doc/layout.png
+save_image -width 1000 {*}$view $::env(PICTURE)
