@@ -19,6 +19,12 @@ extra_rules = false
 [[goal]]
 figure = "die_area_um2"
 max = 6685186
+# a hub that serves only two of the four slices: the four-slice bench must fail (at two slices
+# the patch changes nothing)
+[[fault]]
+patch = "tests/faults/hub_two_slices.patch"
+fails = "bench"
+
 # faults of the project's own checks, as for the two-slice block
 # Each one damages a built file or a source of the copy, and the check's own target must then
 # fail. make -o keeps the copy from rebuilding the layout, whose checkpoints a copy lacks. On this
