@@ -316,8 +316,10 @@ function:
 function-faults:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff_function
 
+# SIGNOFF_FLAGS=--release applies the release bars to the same run.
+SIGNOFF_FLAGS :=
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 	$(MAKE) check-floorplan check-reset-x check-scan-shift check-topmetal2 check-utilization check-grid \
 		check-displacement check-grid-feed
 
