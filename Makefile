@@ -326,7 +326,7 @@ signoff: gds
 # the kit's whole DRC deck, extra rules included, outside CI (over an hour on this die)
 .PHONY: check-drc-extra
 check-drc-extra: gds
-	signoff run signoff/hsdpcch_drc.toml --only drc --out $(BUILD)/signoff_drc
+	signoff run signoff/$(LEVEL)_drc.toml --only drc --out $(BUILD)/signoff_drc
 
 # continuous integration: the flow to GDS, the function sign-off of both levels with the
 # four-slice bench fault, and the project's own checks on the two-slice layout

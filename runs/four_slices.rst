@@ -107,7 +107,9 @@ none, every output known after reset in the RTL and both netlists, no TopMetal2,
 64.49%, grid current at 0.173 of the limit (VDD, Metal1), and 11,274 of 11,274 pipeline registers
 within two rows and 20 um placed, 11,273 routed (99.99%). ``make LEVEL=hsdpcch4 handoff`` read
 the views back within every port budget at both corners (smallest slack 0.149 ns, ``scan_in[0]``
-hold at fast).
+hold at fast). ``make LEVEL=hsdpcch4 check-grid-feed`` fed each rail only at the 972 points where
+the chip's TopMetal2 straps cross the derivative's TopMetal1 straps: worst current 0.173 of the
+limit (VDD, Metal1), worst drop 0.117%.
 
 The mutant draw at four slices left three survivors in the draw over all modules besides the two
 of the block: ``u_prefix_full.level[536]`` stuck at 1 in the slot 1 arbiter of the combine
