@@ -490,8 +490,8 @@ Four-slice derivative
 ending on one boundary in about 1,100 cycles (1,073 in the bench, against 2,085 with two). It
 is built from the same RTL and flow (``make LEVEL=hsdpcch4``, views in
 ``build/hsdpcch4/handoff``) and has the block's ports, pins, clocks, modes, port budgets,
-supply straps and latencies, so a chip can take either. Figures are those of layout run D9,
-signed off by run F6 (``runs/four_slices.rst``).
+supply layers and latencies, so a chip can take either. Figures are those of layout run D9,
+signed off by run F7 and rebuilt by release 1.2 (``runs/four_slices.rst``).
 
 ======================================  ==============================  ==============================
 Item                                    ``hsdpcch``                     ``hsdpcch4``

@@ -115,3 +115,69 @@ The mutant draw at four slices left three survivors in the draw over all modules
 of the block: ``u_prefix_full.level[536]`` stuck at 1 in the slot 1 arbiter of the combine
 scheduler (17), the clock of slice 2's clock gate inverted (25), and a valid register of slice
 2's CQI maximum tree stuck at 1 in control logic (96).
+
+Bench
+-----
+
+The bench reads the slice count from the same define as the RTL. Every bound it derives from the
+count is printed at the start of each run, and each run ends with the number of checks it made
+(``CHECKS n``, each evaluation of a condition that can fail the run):
+
+=====================  ==========  ===========  ==============================================
+Bound                  two slices  four slices  Derivation
+=====================  ==========  ===========  ==============================================
+``clear_cycles``       2,112       1,088        max(128 x 32 / N, 128 x 6) + 64
+``latency_jobs``       4           8            2N CQI/PCI jobs from one boundary
+``latency_idle_jobs``  2           4            N of them find a slice idle (64 cycles)
+``stall_frames``       6           8            4 + N sub-frames under back-pressure
+``rejoin_frames``      9           11           stall_frames + 3 (a request joined twice)
+=====================  ==========  ===========  ==============================================
+
+At two slices the released bench (1a6868a) and this one give the same figures, and the same
+check counts, counted by the same edit applied to a copy of the released bench
+(``signoff run signoff/hsdpcch.toml --only bench -v``):
+
+================  ===================  ===================  ===========  ===========
+Run               Figures, before      Figures, after       Checks,      Checks,
+                                                            before       after
+================  ===================  ===================  ===========  ===========
+workload          clear_cycles 2085    clear_cycles 2085    380,555      380,555
+latency           ack 26, cqi 59       ack 26, cqi 59       188,875      188,875
+resets            none                 none                 1,391,099    1,391,099
+backpressure      none                 none                 240,253      449,663 *
+incomplete        none                 none                 173,659      173,659
+collisions        none                 none                 232,786      232,786
+config            none                 none                 247,777      247,777
+bist              none                 none                 169,425      169,425
+noise             none                 none                 1,568,809    1,568,809
+boundary          none                 none                 142,492      142,492
+================  ===================  ===================  ===========  ===========
+
+\\* ``test=backpressure`` adds two blocks; up to the first of them it makes 240,253 checks, and
+apart from the BOUND and CHECKS lines and the new blocks' lines every log equals the released
+one.
+
+At four slices all ten runs pass (clearance 1,073 cycles, latencies 26 and 59). The bench had
+first been run at four slices against the two-slice RTL, where ``test=backpressure`` expected a
+CQI/PCI result of user 110 that the design had merged into an earlier waiting request. The
+request had been joined twice, with a slot 1 write-back between the joins, and the design issued
+it once, overrun and not incomplete, as *HS-DPCCH detector ports and registers*, section Result
+flags, asks. The cause lay in the bench's scoreboard, not in the reference model: it gave a slot
+1 write-back only to the last queued job, which had merged into the waiting one, and it looked
+only one job back for a join. The write-back now reaches every outstanding CQI/PCI job of the
+user, a join follows the whole chain of earlier jobs, and ``test=backpressure`` stalls user 111
+for ``rejoin_frames`` sub-frames, which joins one waiting request twice at either slice count
+(``joined twice 1 and 1``); the run fails if the case is not reached, or if that result is not
+overrun 1 and incomplete 0. Put back, either old piece of the scoreboard fails the run at four
+slices. A descending sweep of all 128 users under back-pressure catches the slot 1 arbiter
+mutant that survived the first four-slice draw.
+
+The bad input ``tests/faults/hub_two_slices.patch`` makes the hub offer only the buffers of
+slices 0 and 1. The four-slice bench fails on it in three runs (``clear_cycles 2085 is above
+1088``, a CQI/PCI latency of 81 cycles with a slice idle, and too few results after the stall),
+and the two-slice bench passes, since the patch changes nothing there.
+
+Weak points: a join whose result cannot tell the issue point is left open, neither expected nor
+counted (the last join of user 111 is one); a job posted after a merged chain accepts either
+value of the incomplete flag; and ``CHECKS`` counts mostly per-cycle port rules, so it shows
+that the same checks ran, not how many distinct properties are covered.

@@ -69,11 +69,13 @@ D9   ee7644f   global route   +0.022    0.000     +0.014     0         n/a  n/r 
 D9   ee7644f   routed         +0.099    0.000     +0.106     0         0    4.24        four_slices.rst
 F6   ee7644f   sign-off       +0.100    0.000     +0.106     0         0    4.24        four_slices.rst
 F7   ee7644f   sign-off       +0.100    0.000     +0.106     0         0    4.24        four_slices.rst
+R3   69cc301   release        +0.061    0.000     +0.107     0         0    3.17        release_1.2.rst
+R4   69cc301   release        +0.100    0.000     +0.106     0         0    4.24        release_1.2.rst
 ===  ========  =============  ========  ========  =========  ========  ===  ==========  ==================
 
 \* synthesis estimate of the layout. S1 is ``NUM_SLICES = 4``, S2 ``NUM_SLICES = 2``. Runs up to
 F3 are four-slice layouts, L10 to L21 two-slice layouts, and D1 to D9 layouts of the four-slice
-derivative ``hsdpcch4`` (F6 and F7 its sign-off runs).
+derivative ``hsdpcch4`` (F6 and F7 its sign-off runs, R4 its release run; R3 is the block's).
 
 † ideal clocks, before hold repair. Hold is the worst of both corners, setup is at slow.
 
