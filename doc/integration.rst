@@ -376,8 +376,10 @@ the east edge and 20 ns for the ring, each way. A budget is counted from the mea
 at the block's registers. An input's data reach the pin the budget after that arrival, and an
 output leaves the budget before the next edge for the path outside. The minimum is 0.1 ns for
 inputs and 0 for outputs, and the uncertainty is that of the block's timing. Inputs are driven
-by ``sg13g2_buf_4``, and outputs carry 10 fF (20 fF on ``res_*``). The smallest slack of each
-group in run L21, from ``build/hsdpcch/reports/handoff_check.rpt``:
+by ``sg13g2_buf_4``, and outputs carry 10 fF (20 fF on ``res_*``). The block's instance carries
+the chip's derate (Timing view corners and derate). The smallest slack of each group on the
+layout of run L21, from ``build/hsdpcch/reports/handoff_check.rpt`` of ``make handoff`` at the
+commit that added the derate to the check:
 
 ==========  ===========================  ===========================
 Group       Slow                         Fast
@@ -386,11 +388,11 @@ Group       Slow                         Fast
             hold                         hold
 ``wgt_*``   0.544 ns, ``wgt_data[45]``   0.228 ns, ``wgt_data[45]``
             hold                         hold
-``res_*``   0.652 ns, ``res_ready``      0.269 ns, ``res_data[16]``
-            setup                        early
+``res_*``   0.595 ns, ``res_data[16]``   0.216 ns, ``res_data[16]``
+            early                        early
 ``ring_*``  1.387 ns, ``ring_shift``     0.572 ns, ``ring_shift``
             hold                         hold
-``bist_*``  0.642 ns, ``bist_start``     0.434 ns, ``bist_fail``
+``bist_*``  0.642 ns, ``bist_start``     0.373 ns, ``bist_fail``
             setup                        early
 ``scan_*``  0.485 ns, ``scan_in[1]``     0.181 ns, ``scan_in[1]``
             hold                         hold
@@ -414,20 +416,48 @@ View                        Standard cells          SRAM arcs
 ==========================  ======================  ======================
 
 The block was closed with an OCV derate of 1.05 on late and 0.95 on early cell and net delays,
-in both modes and at both corners, and its views carry none. The chip must derate the block's
-arcs by the same factors: in OpenSTA, ``set_timing_derate -late -cell_delay 1.05`` and
-``set_timing_derate -early -cell_delay 0.95`` on the block's instance, which covers the block's
-internal wires as well, since a view's arcs include them. Clock arrival at the block's pin, the
-chip's own wires and the uncertainty come on top, as for any cell.
+in both modes and at both corners. The view writer times the paths behind each input's setup and
+hold arcs with that derate, and leaves it out of the clock-to-output arcs. The chip must derate
+the block's delay arcs by the same factors: in OpenSTA, ``set_timing_derate -late -cell_delay
+1.05`` and ``set_timing_derate -early -cell_delay 0.95`` on the block's instance, which covers the
+block's internal wires as well, since a view's arcs include them. The timer applies a cell-delay
+derate to delay arcs and not to setup and hold arcs, so each arc then carries the derate once. A
+derate on timing checks (``-cell_check``) must not be put on the block. Clock arrival at the
+block's pin, the chip's own wires and the uncertainty come on top, as for any cell.
+
+The hand-off check times each view so derated in its top, and times the flat netlist with the
+block's own constraints and the same corner's parasitics under the same clocks, port delays,
+drivers and loads. Each budgeted pin's setup, hold, late and early slack must agree: the view's
+may exceed the netlist's by at most 0.010 ns and fall short of it by at most 0.050 ns. The
+results of ``make handoff`` (``agree_slow.rpt`` and ``agree_fast.rpt`` in the check folder),
+with the largest difference of each kind, view minus netlist:
+
+======  ===========================  ===========================
+Check   Slow                         Fast
+======  ===========================  ===========================
+late    -0.004 ns, ``bist_done``     -0.002 ns, ``bist_done``
+early   +0.002 ns, ``scan_out[5]``   +0.001 ns, ``bist_done``
+setup   +0.003 ns, ``scan_in[7]``    +0.001 ns, ``scan_in[5]``
+hold    -0.039 ns, ``ring_shift``    -0.023 ns, ``ring_shift``
+======  ===========================  ===========================
+
+The clock-to-output and setup slacks agree within 4 ps. The views' hold arcs are up to 0.014 ns
+tighter than the netlist at slow, and 0.039 ns on ``ring_shift``, the shift enable
+of the configuration ring (0.023 ns at fast). The same check on a fast view that holds the slow
+view's delays, as a view written with both corners loaded in one session holds the slow
+clock-to-output, finds all 328 slacks out of bounds, the early slacks of all 46 outputs
+optimistic by up to 2.07 ns (``make handoff-test``; on the derivative 310 of 328, and up to
+2.18 ns).
 
 Several views are estimates or were checked only in part:
 
-* The Liberty views carry no OCV derate, because the view writer leaves out the derate that
-  the block was timed with. The chip must derate the block's arcs itself, as given above. Path
-  exceptions given with a through or to point are left out of the views as well, which can
+* The Liberty views' clock-to-output arcs carry no OCV derate, and their setup and hold arcs
+  carry the block's; the chip derates the delay arcs itself, as given above. Releases 1.0 to 1.2
+  said that the views carried no derate at all; the instruction to the chip was the same, and
+  right. Path exceptions given with a through or to point are left out of the views, which can
   make them tighter than the block.
-* The budget check times the views against bare ports, without chip wires, derate or
-  crosstalk.
+* The budget check times the views against bare ports, with the chip's derate on the block and
+  without chip wires or crosstalk.
 * The SPEF is one extraction with the kit's nominal rules and coupling, with its capacitance
   scaled by +12% for slow and -12% for fast, the spread of the kit's other rule sets. The mean
   clock arrival is taken on the same parasitics.
@@ -524,9 +554,12 @@ What differs for the chip:
 * The spare cells. Groups stand farther from the cells of the paths that bind: the farthest
   logic cell is 224 um from a group, 157 um at the 99th percentile (``spare_cells.txt``).
 
-The budget check of the derivative's views passed at both corners for all 164 budgeted pins. The
-Liberty views, SPEF, SDC and clock arrival files are written as for the block (section Hand-off
-views), with the same limits on what they hold.
+The budget check of the derivative's views passed at both corners for all 164 budgeted pins,
+with the chip's derate on the block. Each view agreed with the derivative's netlist at its
+corner: clock-to-output and setup slacks within 3 ps, hold slacks up to 0.032 ns tighter in the
+view (``wgt_valid``, slow; 0.012 ns at fast). The Liberty views, SPEF, SDC and clock arrival files
+are written as for the block (section Hand-off views), with the same limits on what they hold,
+and carry the block's derate in the same way (Timing view corners and derate).
 
 Open items
 ----------

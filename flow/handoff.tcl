@@ -27,10 +27,12 @@ if {$mode eq "func"} {
   # the slow clock-to-output delays.
   write_timing_model -scene $corner -library_name hsdpcch_$corner -cell_name hsdpcch $build/hsdpcch_$corner.lib
 
-  # corner of the view
+  # corner and derate of the view
   # The writer takes its nominal conditions from the last library read, an SRAM model whose fast
   # corner is at -55 C, so the header is set to the standard cells' corner and the comment names
-  # the conditions of both kinds of arc.
+  # the conditions of both kinds of arc. The writer times the paths behind the setup and hold
+  # arcs with the constraints' OCV derate and leaves it out of the delay arcs, as the hand-off
+  # check's comparison with the netlist shows, and the comment says so.
   set libraries [expr {$corner eq "slow" ? $::env(LIB_SLOW) : $::env(LIB_FAST)}]
   set conditions {}
   foreach lib [list [lindex $libraries 0] [lindex $libraries end]] {
@@ -48,7 +50,8 @@ if {$mode eq "func"} {
   regsub {nom_temperature : [-0-9.]+;} $view "nom_temperature : $cell_temperature;" view
   regsub {nom_voltage : [-0-9.]+;} $view "nom_voltage : $cell_voltage;" view
   set comment "$corner corner: standard cells at $cell_voltage V and $cell_temperature C,\
-    SRAM arcs at $sram_voltage V and $sram_temperature C, no OCV derate"
+    SRAM arcs at $sram_voltage V and $sram_temperature C,\
+    setup and hold arcs with the block's OCV derate, delay arcs without"
   regsub {comment : "";} $view "comment : \"$comment\";" view
   set file [open $build/hsdpcch_$corner.lib w]
   puts -nonewline $file $view

@@ -4,9 +4,14 @@ handoff=$1
 folder=$2
 config=$3
 mkdir -p "$folder"
-rm -f "$folder"/*.rpt
+rm -f "$folder"/*.rpt "$folder"/view_*.txt
 failed=0
-parts=${HANDOFF_PARTS:-views slow fast netlist_func_slow netlist_shift_fast gds}
+# slack agreement of each view with the netlist at its corner, in ns: how far a view's slack may
+# exceed the netlist's, and how far it may fall short, since the views' hold arcs on the ring
+# inputs are up to 0.04 ns tighter than the netlist (doc/integration.rst)
+export AGREE_NS=${AGREE_NS:-0.010}
+export AGREE_PESSIMISM_NS=${AGREE_PESSIMISM_NS:-0.050}
+parts=${HANDOFF_PARTS:-views slow fast agree_slow agree_fast netlist_func_slow netlist_shift_fast gds}
 
 # a part passes only when it ran to its own verdict
 verdict() {
@@ -29,9 +34,9 @@ if ! python3 scripts/port_budgets.py "$config" > "$folder/budgets.txt"; then
   exit 1
 fi
 
-# abstract and netlist, each corner's timing view in a top, then the netlist with each mode's
-# constraints and each corner's parasitics
-for run in views:views slow:slow fast:fast netlist_func_slow:netlist:func:slow netlist_shift_fast:netlist:shift:fast; do
+# abstract and netlist, each corner's timing view in a top, that view against the netlist at its
+# corner, then the netlist with each mode's constraints and each corner's parasitics
+for run in views:views slow:slow fast:fast agree_slow:agree::slow agree_fast:agree::fast netlist_func_slow:netlist:func:slow netlist_shift_fast:netlist:shift:fast; do
   IFS=: read -r name part mode corner <<< "$run"
   [[ " $parts " == *" $name "* ]] || continue
   HANDOFF=$handoff CHECK_FOLDER=$folder BUDGETS=$folder/budgets.txt PART=$part REPORT_NAME=$name \

@@ -117,7 +117,9 @@ def main():
     # bad inputs
     # One setup arc of a west input is raised by 2 ns, past the 1.2 ns that the west budget leaves
     # it at slow, one result pin is dropped from the abstract, the abstract is made 10 um wider
-    # than the layout, and one net inside the block loses its slow parasitics.
+    # than the layout, one net inside the block loses its slow parasitics, and the fast timing view
+    # carries the slow view's delays under the fast library's name, as a view written with both
+    # corners loaded carries the slow clock-to-output.
     setup_pin, extra, lost_pin = "fin_valid", 2.0, "res_valid"
     liberty = f"{args.design}_slow.lib"
     try:
@@ -128,6 +130,13 @@ def main():
         faulty_folder(args.handoff, args.folder / "wider_lef", "final.lef",
                       wider((args.handoff / "final.lef").read_text(), 10.0))
         lost_net = faulty_folder(args.handoff, args.folder / "lost_net", "final_slow.spef", writer=without_net)
+        slow_view = (args.handoff / liberty).read_text()
+        fast_name = f"{args.design}_fast"
+        renamed, count = re.subn(r"library\s*\(\s*\"?" + re.escape(f"{args.design}_slow") + r"\"?\s*\)",
+                                 f"library ({fast_name})", slow_view, count=1)
+        if not count:
+            raise Failure(f"no library group in {liberty}")
+        faulty_folder(args.handoff, args.folder / "slow_as_fast", f"{fast_name}.lib", renamed)
     except (Failure, OSError) as error:
         print(f"FAIL  no bad inputs: {error}")
         return 1
@@ -135,7 +144,7 @@ def main():
     # the netlist sessions take a minute each, so each case runs the parts that read its file
     views = "views slow fast gds"
     cases = [
-        ("good", args.handoff, views + " netlist_func_slow", 0, [r"^PASS  hand-off check"]),
+        ("good", args.handoff, views + " agree_fast netlist_func_slow", 0, [r"^PASS  hand-off check"]),
         ("setup_arc", args.folder / "setup_arc", views, 1,
          [rf"^FAIL  {re.escape(setup_pin)}: setup arc .* at most"]),
         ("missing_pin", args.folder / "missing_pin", views, 1,
@@ -144,6 +153,8 @@ def main():
          [r"^FAIL  GDS cell \S+ spans", r"^FAIL  pin res_\S+ is not on the east edge"]),
         ("lost_net", args.folder / "lost_net", "netlist_func_slow", 1,
          [r"^FAIL  \S+ drives \d+ loads without parasitics"]),
+        ("slow_as_fast", args.folder / "slow_as_fast", "fast agree_fast", 1,
+         [r"^FAIL  \S+: \w+ slack -?[\d.]+ ns in the view and -?[\d.]+ ns on the netlist, the view optimistic"]),
     ]
     wrong = 0
     for name, folder, parts, expected, patterns in cases:
@@ -158,7 +169,8 @@ def main():
         print("FAIL  the hand-off check did not tell the inputs apart")
         return 1
     print(f"PASS  the hand-off check fails on a {setup_pin} setup arc {extra} ns too large, on a LEF without "
-          f"{lost_pin}, on a LEF 10 um wider than the GDS and on a SPEF without net {lost_net}")
+          f"{lost_pin}, on a LEF 10 um wider than the GDS, on a SPEF without net {lost_net} and on a fast "
+          f"view with the slow delays")
     return 0
 
 
