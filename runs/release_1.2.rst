@@ -149,3 +149,57 @@ Not run or still open
 * The metal-only procedure of ``doc/integration.rst`` has not been carried out on either level.
 * Not run: the kit's density rules, the inside of the SRAM macros, glitch power, and the compare
   points of the rtl check that rest on random cycles (192 of 82,443 on the derivative).
+
+After the release
+-----------------
+
+The build machine was replaced after the release. On the new machine, in the working checkout
+with an empty build folder, ``make handoff`` and ``make LEVEL=hsdpcch4 check-drc-extra`` rebuilt
+both levels from committed files, and each ``final.def`` came out byte for byte as before
+(``efc00fa717b87e6d865e047e9697c122`` for the block, ``3130550f49a672d817b046b5c5f047de`` for
+the derivative).
+
+The hand-off check gained a comparison of each corner's Liberty view with the netlist it was
+written from (commit 82030c8, ``doc/integration.rst``, Timing view corners and derate). The flat
+netlist, with the block's functional constraints and the corner's parasitics, and the view, in a
+top with the chip's cell-delay derate on the block, are timed under the same clocks, port budgets,
+drivers and loads, and each budgeted pin's slack in the view may stand at most 0.010 ns over the
+netlist's and 0.050 ns under it. ``make handoff`` and ``make LEVEL=hsdpcch4 handoff``::
+
+    block, slow   late -0.004  early +0.002  setup +0.003  hold -0.039 ns (ring_shift)
+    block, fast   late -0.002  early +0.001  setup +0.001  hold -0.023 ns (ring_shift)
+    deriv., slow  late -0.003  early +0.002  setup -0.003  hold -0.032 ns (wgt_valid)
+    deriv., fast  late -0.001  early +0.001  setup -0.001  hold -0.012 ns (wgt_valid)
+    PASS  hand-off check of build/hsdpcch/handoff
+    PASS  hand-off check of build/hsdpcch4/handoff
+
+Each figure is the largest difference of its kind, view minus netlist. ``make handoff-test``
+plants a fast view that holds the slow view's delays, as a view written with both corners loaded
+in one session holds the slow clock-to-output: the comparison finds all 328 slacks of the block
+out of bounds (310 of 328 on the derivative), the early slacks of all 46 outputs optimistic by
+up to 2.07 ns (2.18 ns), and both levels' tests pass.
+
+The comparison also showed that the views' setup and hold arcs carry the block's OCV derate and
+their clock-to-output arcs do not. On the block at slow, with the derate taken off the netlist,
+the inputs' slacks in the view stood up to 0.39 ns under the netlist's and the outputs' agreed;
+with the derate on the netlist and none on the view, the inputs' agreed and the outputs' stood
+0.12 to 0.19 ns over it. Releases 1.0 to 1.2 said that the views carried no derate.
+The instruction to the chip was already right, a cell-delay derate on the block's instance, which
+the timer does not apply to setup and hold arcs. The views' comment now says which arcs carry the
+derate; it is the only change in the views. With that derate on the block in the top, the budget
+check's smallest slacks stay 0.181 ns (block) and 0.149 ns (derivative).
+
+``make LEVEL=hsdpcch4 check-drc-extra`` ran the drc check of the sign-off command with the
+kit's extra rules (``signoff/hsdpcch4_drc.toml``) on the derivative's GDS of that DEF, which the
+release run had left out for its size::
+
+    PASS  drc          3 of 3 items passed, 7102 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    ran 862 KLayout rules; 0 drc_violations
+
+It took 118 minutes; its deck processes ran side by side, the four largest at 23.5 GB together
+at one point read. No rule broke, so no pending row. As on the block, the density rules were not
+run, since neither level carries metal fill.
+
+CI (``bash .ci/run``) passed on a clean clone of 82030c8 with an empty HOME in 19.6 minutes.
