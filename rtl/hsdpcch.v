@@ -88,6 +88,10 @@ module hsdpcch #(
     wire          ev_start;
     wire          ev_enable;
     wire          ev_post;
+    wire          ev_next_valid;
+    wire [6:0]    ev_next_user;
+    wire [1:0]    ev_next_slot;
+    wire          ev_next_post;
 
     // weight writes
     wire          ww_valid;
@@ -229,33 +233,37 @@ module hsdpcch #(
 
     // input writers
     hsdpcch_finger_writer u_finger_writer (
-        .clk        (clk_core),
-        .rst_n      (rst_n),
-        .flush      (flush),
-        .accept     (accept),
-        .fin_valid  (fin_valid),
-        .fin_user   (fin_user),
-        .fin_finger (fin_finger),
-        .fin_symbol (fin_symbol),
-        .fin_last   (fin_last),
-        .fin_i      (fin_i),
-        .fin_q      (fin_q),
-        .fin_ready  (fin_ready),
-        .cfg_enable (cfg_enable),
-        .cfg_offset (cfg_offset),
-        .bank_busy  (bank_busy),
-        .wr_valid   (wr_valid),
-        .wr_bank    (wr_bank),
-        .wr_addr    (wr_addr),
-        .wr_finger  (wr_finger),
-        .wr_data    (wr_data),
-        .ev_valid   (ev_valid),
-        .ev_user    (ev_user),
-        .ev_slot    (ev_slot),
-        .ev_finger  (ev_finger),
-        .ev_start   (ev_start),
-        .ev_enable  (ev_enable),
-        .ev_post    (ev_post)
+        .clk           (clk_core),
+        .rst_n         (rst_n),
+        .flush         (flush),
+        .accept        (accept),
+        .fin_valid     (fin_valid),
+        .fin_user      (fin_user),
+        .fin_finger    (fin_finger),
+        .fin_symbol    (fin_symbol),
+        .fin_last      (fin_last),
+        .fin_i         (fin_i),
+        .fin_q         (fin_q),
+        .fin_ready     (fin_ready),
+        .cfg_enable    (cfg_enable),
+        .cfg_offset    (cfg_offset),
+        .bank_busy     (bank_busy),
+        .wr_valid      (wr_valid),
+        .wr_bank       (wr_bank),
+        .wr_addr       (wr_addr),
+        .wr_finger     (wr_finger),
+        .wr_data       (wr_data),
+        .ev_valid      (ev_valid),
+        .ev_user       (ev_user),
+        .ev_slot       (ev_slot),
+        .ev_finger     (ev_finger),
+        .ev_start      (ev_start),
+        .ev_enable     (ev_enable),
+        .ev_post       (ev_post),
+        .ev_next_valid (ev_next_valid),
+        .ev_next_user  (ev_next_user),
+        .ev_next_slot  (ev_next_slot),
+        .ev_next_post  (ev_next_post)
     );
 
     hsdpcch_weight_writer u_weight_writer (
@@ -285,6 +293,10 @@ module hsdpcch #(
         .ev_start           (ev_start),
         .ev_enable          (ev_enable),
         .ev_post            (ev_post),
+        .ev_next_valid      (ev_next_valid),
+        .ev_next_user       (ev_next_user),
+        .ev_next_slot       (ev_next_slot),
+        .ev_next_post       (ev_next_post),
         .ww_valid           (ww_valid),
         .ww_addr            (ww_addr),
         .cfg_drop           (cfg_drop),

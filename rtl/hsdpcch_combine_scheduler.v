@@ -9,6 +9,10 @@ module hsdpcch_combine_scheduler (
     input  wire         ev_start,
     input  wire         ev_enable,
     input  wire         ev_post,
+    input  wire         ev_next_valid,
+    input  wire [6:0]   ev_next_user,
+    input  wire [1:0]   ev_next_slot,
+    input  wire         ev_next_post,
     input  wire         ww_valid,
     input  wire [7:0]   ww_addr,
     input  wire [127:0] cfg_drop,
@@ -51,6 +55,8 @@ module hsdpcch_combine_scheduler (
     reg  [127:0] slot1_flag;
     reg  [127:0] slot1_overrun;
     reg  [127:0] priority_mask;
+    reg  [127:0] request_any;
+    reg  [127:0] request_one;
 
     reg  [STAGES-1:0] ack_stage;
     reg  [STAGES-1:0] slot1_stage;
@@ -119,20 +125,16 @@ module hsdpcch_combine_scheduler (
 
     // requests, arbitrated with and without a hub credit so that the credit, which comes from
     // the middle of the die, only selects between the two results
+    // The arbiters read registered requests (request_any and request_one, written below from the
+    // next cycle's pending flags and posts), so that the pick starts at a register. Only the
+    // drops, themselves a register, are applied after it.
     wire [127:0] request0;
-    wire [127:0] request1;
-    wire [127:0] request2;
     wire [127:0] credited_request;
     wire [127:0] slot1_request;
 
     assign request0 = pending0 | post0;
-    assign request1 = pending1 | post1;
-
-    // a cqi/pci job reads the banks twice, so its second read must also miss a write-back
-    assign request2 = (pending2 | post2) & {128{~slot1_stage[6]}};
-
-    assign credited_request = (request0 | request1 | request2) & ~cfg_drop;
-    assign slot1_request = request1 & ~cfg_drop;
+    assign credited_request = request_any & ~cfg_drop;
+    assign slot1_request = request_one & ~cfg_drop;
 
     wire [127:0] credited_grant;
     wire         credited_any;
@@ -176,8 +178,9 @@ module hsdpcch_combine_scheduler (
     wire [1:0]   picked_slot;
     wire [127:0] next_mask;
 
-    assign choose1 = ~request0 & request1;
-    assign choose2 = ~request0 & ~request1 & request2;
+    // a granted user with neither an acknowledgement nor a slot 1 request has a cqi/pci request
+    assign choose1 = ~request0 & request_one;
+    assign choose2 = ~request0 & ~request_one;
     assign credited_slot = {|(credited_grant & choose2), |(credited_grant & choose1)};
 
     assign picked_user = hub_credit ? credited_user : slot1_user;
@@ -352,6 +355,14 @@ module hsdpcch_combine_scheduler (
     assign issued1 = issued_user & {128{pick_slot == SLOT_ONE}};
     assign issued2 = issued_user & {128{pick_slot == SLOT_CQI}};
 
+    wire [127:0] pending0_next;
+    wire [127:0] pending1_next;
+    wire [127:0] pending2_next;
+
+    assign pending0_next = flush ? 128'd0 : ((pending0 | post0) & ~issue0 & ~cfg_drop);
+    assign pending1_next = flush ? 128'd0 : ((pending1 | post1) & ~issue1 & ~cfg_drop);
+    assign pending2_next = flush ? 128'd0 : ((pending2 | post2) & ~issue2 & ~cfg_drop);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending0 <= 128'd0;
@@ -368,9 +379,9 @@ module hsdpcch_combine_scheduler (
             overrun1 <= 128'd0;
             overrun2 <= 128'd0;
         end else begin
-            pending0 <= (pending0 | post0) & ~issue0 & ~cfg_drop;
-            pending1 <= (pending1 | post1) & ~issue1 & ~cfg_drop;
-            pending2 <= (pending2 | post2) & ~issue2 & ~cfg_drop;
+            pending0 <= pending0_next;
+            pending1 <= pending1_next;
+            pending2 <= pending2_next;
             overrun0 <= (overrun0 | (pending0 & hit0)) & ~issued0 & ~cfg_drop;
             overrun1 <= (overrun1 | (pending1 & hit1)) & ~issued1 & ~cfg_drop;
             overrun2 <= (overrun2 | (pending2 & hit2)) & ~issued2 & ~cfg_drop;
@@ -409,15 +420,56 @@ module hsdpcch_combine_scheduler (
 
     assign activate = ev_valid & ev_start & ev_enable & ~active[ev_user] & ~cfg_drop[ev_user];
 
+    wire [127:0] active_next;
+
+    assign active_next = flush ? 128'd0 : ((active | (event_user & {128{activate}})) & ~cfg_drop);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active <= 128'd0;
-        end else if (flush) begin
-            active <= 128'd0;
         end else begin
-            active <= (active | (event_user & {128{activate}})) & ~cfg_drop;
+            active <= active_next;
         end
     end
+
+    // next cycle's requests
+    // The writer gives its next command, and bank_busy is set in the next cycle exactly when
+    // sym_read_next or sym_writeback_next is set now, so the posts of the next cycle are known
+    // a cycle ahead. Each register then equals the request that the same cycle's pending flags
+    // and posts give, for every user that is not dropped (make prove-scheduler).
+    wire         next_event_valid;
+    wire [127:0] next_post_user;
+    wire [127:0] next_post0;
+    wire [127:0] next_post1;
+    wire [127:0] next_post2;
+
+    assign next_event_valid = ev_next_valid & ~(sym_read_next | sym_writeback_next);
+    assign next_post_user = (next_event_valid ? (128'd1 << ev_next_user) : 128'd0) & active_next & {128{ev_next_post}};
+    assign next_post0 = next_post_user & {128{ev_next_slot == SLOT_ACK}};
+    assign next_post1 = next_post_user & {128{ev_next_slot == SLOT_ONE}};
+    assign next_post2 = next_post_user & {128{ev_next_slot == SLOT_CQI}};
+
+    // a cqi/pci job reads the banks twice, so its second read must also miss a write-back
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_any <= 128'd0;
+            request_one <= 128'd0;
+        end else begin
+            request_any <= pending0_next | next_post0 | pending1_next | next_post1 |
+                           ((pending2_next | next_post2) & {128{~slot1_stage[5]}});
+            request_one <= pending1_next | next_post1;
+        end
+    end
+
+`ifdef FORMAL
+    always @(*) begin
+        if (rst_n) begin
+            assert (((request_any ^ (pending0 | post0 | pending1 | post1 |
+                                     ((pending2 | post2) & {128{~slot1_stage[6]}}))) & ~cfg_drop) == 128'd0);
+            assert (((request_one ^ (pending1 | post1)) & ~cfg_drop) == 128'd0);
+        end
+    end
+`endif
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

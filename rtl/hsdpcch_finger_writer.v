@@ -25,7 +25,11 @@ module hsdpcch_finger_writer (
     output wire [1:0]   ev_finger,
     output reg          ev_start,
     output wire         ev_enable,
-    output reg          ev_post
+    output reg          ev_post,
+    output wire         ev_next_valid,
+    output wire [6:0]   ev_next_user,
+    output wire [1:0]   ev_next_slot,
+    output wire         ev_next_post
 );
 
     // beat fields {user, finger, symbol, last, i, q}
@@ -172,12 +176,12 @@ module hsdpcch_finger_writer (
     end
 
     // write command, synchronous reset because it drives the macros
+    wire wr_valid_next;
+
+    assign wr_valid_next = (!rst_n || flush) ? 1'b0 : (command_advance ? position_valid : wr_valid);
+
     always @(posedge clk) begin
-        if (!rst_n || flush) begin
-            wr_valid <= 1'b0;
-        end else if (command_advance) begin
-            wr_valid <= position_valid;
-        end
+        wr_valid <= wr_valid_next;
     end
 
     always @(posedge clk) begin
@@ -206,5 +210,11 @@ module hsdpcch_finger_writer (
     assign ev_user = wr_addr[7:1];
     assign ev_finger = wr_finger;
     assign ev_enable = cfg_enable[wr_addr[7:1]];
+
+    // the next cycle's command, so that the scheduler can register its requests a cycle ahead
+    assign ev_next_valid = wr_valid_next;
+    assign ev_next_user = command_advance ? position_user : wr_addr[7:1];
+    assign ev_next_slot = command_advance ? slot_in : ev_slot;
+    assign ev_next_post = command_advance ? ((bank_in == 5'd9) & position_last) : ev_post;
 
 endmodule
