@@ -1,4 +1,5 @@
-# proofs that two register mutants of the sign-off change no output
+# proofs that two register mutants of the sign-off change no output, and that the combine
+# scheduler's registered requests equal the requests of its present state
 # This file is included ahead of the Makefile's rules, whose first target stays the default goal.
 proofs_default_goal := $(.DEFAULT_GOAL)
 
@@ -8,7 +9,7 @@ PROOF_BUDGET := 1500
 FORMAL := tests/formal
 
 .PHONY: prove-mutants prove-mutants-test prove-config-live prove-config-live-test \
-	prove-decoder-slice prove-decoder-slice-test
+	prove-decoder-slice prove-decoder-slice-test prove-scheduler prove-scheduler-test
 
 prove-mutants: prove-config-live prove-decoder-slice
 prove-mutants-test: prove-config-live-test prove-decoder-slice-test
@@ -115,6 +116,41 @@ prove-decoder-slice-test:
 		2) echo "prove-decoder-slice-test: the copy without the valid bits' reset differs, as it should" ;; \
 		0) echo "prove-decoder-slice-test: the copy without the valid bits' reset passed"; exit 1 ;; \
 		*) echo "prove-decoder-slice-test: no counterexample found"; exit 1 ;; \
+	esac
+
+# combine scheduler's registered requests, with SymbiYosys
+# The writer and the scheduler run from free inputs with the reset asserted in the first cycle,
+# and the scheduler's FORMAL assertions compare its registered requests with those of the
+# present pending flags and posts. The next state decides each register, so induction of depth
+# 2 closes.
+SCHEDULER_RTL := rtl/hsdpcch_finger_writer.v rtl/hsdpcch_combine_scheduler.v rtl/hsdpcch_rotating_arbiter.v \
+	rtl/hsdpcch_prefix_or.v
+SCHEDULER_FILES := $(FORMAL)/formal_reset.v $(FORMAL)/scheduler_lookahead.sv $(FORMAL)/scheduler_lookahead.sby
+
+# $(call SCHEDULER_RUN,name,task): the result line, and the exit status in $status
+SCHEDULER_RUN = SECONDS=0; \
+	(cd $(PROOFS)/$(1) && exec sby -f scheduler_lookahead.sby $(2) > sby.log 2>&1); \
+	status=$$?; \
+	grep -h "DONE" $(PROOFS)/$(1)/sby.log | sed 's/^.* DONE/$(1):/' || tail -n 20 $(PROOFS)/$(1)/sby.log; \
+	echo "$(1): exit $$status after $$SECONDS s, log $(PROOFS)/$(1)/sby.log"
+
+prove-scheduler:
+	@rm -rf $(PROOFS)/scheduler && mkdir -p $(PROOFS)/scheduler
+	cp $(SCHEDULER_RTL) $(SCHEDULER_FILES) $(PROOFS)/scheduler/
+	@$(call SCHEDULER_RUN,scheduler,proof); exit $$status
+
+# bad input: the next posts without the active mask, which registers posts of inactive users
+# Only a counterexample from reset (exit 2) passes.
+prove-scheduler-test:
+	@rm -rf $(PROOFS)/scheduler_test && mkdir -p $(PROOFS)/scheduler_test
+	cp $(SCHEDULER_RTL) $(SCHEDULER_FILES) $(PROOFS)/scheduler_test/
+	python3 scripts/faulty_copy.py rtl/hsdpcch_combine_scheduler.v $(PROOFS)/scheduler_test/hsdpcch_combine_scheduler.v \
+		--replace ' & active_next & {128{ev_next_post}};' ' & {128{ev_next_post}};'
+	@$(call SCHEDULER_RUN,scheduler_test,fault); \
+	case $$status in \
+		2) echo "prove-scheduler-test: the copy without the active mask differs, as it should" ;; \
+		0) echo "prove-scheduler-test: the copy without the active mask passed"; exit 1 ;; \
+		*) echo "prove-scheduler-test: no counterexample found"; exit 1 ;; \
 	esac
 
 .DEFAULT_GOAL := $(proofs_default_goal)
