@@ -102,10 +102,23 @@ $(BUILD)/1_synth.v: $(STAMPS)/1_synth.md5
 	@$(SYNTH_SUMMARY)
 	@cat $(REPORTS)/synth_cells.txt
 
+# wire estimates
+# The kit's extraction rules are nominal, and the slow extraction is about 15% heavier on the
+# routed nets. The estimates read the rules with the slow corner's fitted factor
+# (flow/wire_estimate_factors.txt), since the router takes one set of rules for every corner and
+# setup binds at the slow one.
+ESTIMATE_FACTORS := flow/wire_estimate_factors.txt
+ESTIMATE_RULES := $(BUILD)/estimate.rules
+export ESTIMATE_RULES
+
+$(ESTIMATE_RULES): scripts/estimate_rules.py $(ESTIMATE_FACTORS)
+	@mkdir -p $(@D)
+	python3 scripts/estimate_rules.py $(PLATFORM_DIR)/rcx_patterns.rules $(ESTIMATE_FACTORS) slow $@
+
 # layout stages, one script and checkpoint each
 # placement reads the flow's constraints, the timing report those of both modes.
 LAYOUT_SDC := $(SDC_FLOW) $(SDC_FUNC) $(SDC_PORTS)
-LAYOUT_COMMON := flow/libraries.tcl $(PNR_HOOKS)/wire_estimates.tcl
+LAYOUT_COMMON := flow/libraries.tcl $(PNR_HOOKS)/wire_estimates.tcl $(ESTIMATE_RULES)
 
 # $(1) checkpoint, $(2) script, $(3) further inputs
 define layout_stage
@@ -120,10 +133,14 @@ endef
 $(eval $(call layout_stage,2_floorplan.odb,flow/floorplan.tcl,$(BUILD)/1_synth.v flow/pdn.tcl))
 $(eval $(call layout_stage,3_scan.odb,flow/scan_swap.tcl,$(BUILD)/2_floorplan.odb))
 $(eval $(call layout_stage,4_regplace.odb,flow/register_place.tcl,$(BUILD)/3_scan.odb))
-$(eval $(call layout_stage,5_gplace.odb,flow/global_place.tcl,$(BUILD)/4_regplace.odb $(BUILD)/register_sites.txt $(LAYOUT_SDC)))
-$(eval $(call layout_stage,6_stitch.odb,flow/scan_stitch.tcl,$(BUILD)/5_gplace.odb))
+# spare sites from a first global placement, kept free in the placement that follows
 SPARES_SCRIPT := flow/spares.tcl
-$(eval $(call layout_stage,6_spares.odb,$(SPARES_SCRIPT),$(BUILD)/6_stitch.odb $(LAYOUT_SDC)))
+$(eval $(call layout_stage,spare_sites.txt,flow/spare_sites.tcl,flow/global_place.tcl $(SPARES_SCRIPT) \
+	$(BUILD)/4_regplace.odb $(BUILD)/register_sites.txt $(LAYOUT_SDC)))
+$(eval $(call layout_stage,5_gplace.odb,flow/global_place.tcl,$(BUILD)/4_regplace.odb $(BUILD)/register_sites.txt \
+	$(BUILD)/spare_sites.txt $(LAYOUT_SDC)))
+$(eval $(call layout_stage,6_stitch.odb,flow/scan_stitch.tcl,$(BUILD)/5_gplace.odb))
+$(eval $(call layout_stage,6_spares.odb,$(SPARES_SCRIPT),$(BUILD)/6_stitch.odb $(BUILD)/spare_sites.txt))
 $(eval $(call layout_stage,7_dplace.odb,flow/detail_place.tcl,$(BUILD)/6_spares.odb $(BUILD)/register_sites.txt \
 	flow/register_displacement.tcl))
 
@@ -134,7 +151,7 @@ $(BUILD)/7_dplace.def: $(BUILD)/7_dplace.odb
 	@test -f $@
 
 # timing after detailed placement
-TIMING_INPUTS := flow/timing.tcl $(BUILD)/7_dplace.odb $(SDC_FUNC) $(SDC_SHIFT) $(SDC_PORTS)
+TIMING_INPUTS := flow/timing.tcl $(BUILD)/7_dplace.odb $(SDC_FUNC) $(SDC_SHIFT) $(SDC_PORTS) $(LAYOUT_COMMON)
 
 $(STAMPS)/7_timing.md5: $(TIMING_INPUTS) FORCE
 	$(call stamp,$(TIMING_INPUTS),$(PNR_VERSION) $(LIB_SLOW) $(MACRO_LEF))
@@ -147,7 +164,31 @@ $(REPORTS)/7_timing_slow.rpt: $(STAMPS)/7_timing.md5
 $(eval $(call layout_stage,8_cts.odb,flow/cts.tcl,$(BUILD)/7_dplace.odb $(LAYOUT_SDC)))
 $(eval $(call layout_stage,9_grt.odb,flow/global_route.tcl,$(BUILD)/8_cts.odb $(LAYOUT_SDC)))
 $(eval $(call layout_stage,10_drt.odb,flow/detail_route.tcl,$(BUILD)/9_grt.odb $(LAYOUT_SDC)))
-$(eval $(call layout_stage,10_eco.odb,flow/eco.tcl,$(BUILD)/10_drt.odb $(BUILD)/10_drt.spef $(LAYOUT_SDC) $(PNR_HOOKS)/eco.tcl))
+
+# routed repair, in passes of repair, incremental routing, extraction and timing (flow/eco.tcl);
+# the pass with the best extracted setup slack at the slow corner becomes 10_eco.odb
+ECO_INPUTS := flow/eco.tcl flow/extract.tcl $(BUILD)/10_drt.odb $(BUILD)/10_drt.spef $(LAYOUT_SDC) $(PNR_HOOKS)/eco.tcl \
+	$(LAYOUT_COMMON)
+
+$(STAMPS)/10_eco.md5: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS),$(PNR_VERSION) $(NUM_SLICES) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) $(LIB_SLOW) $(LIB_FAST))
+
+$(BUILD)/10_eco.odb: $(STAMPS)/10_eco.md5
+	@mkdir -p $(LOGS) $(REPORTS)
+	rm -f $(BUILD)/10_eco_*.odb $(BUILD)/10_eco_*.def $(BUILD)/10_eco_*.spef
+	for pass in 1 2 3 4; do \
+		ECO_PASS=$$pass $(call PNR_RUN,10_eco_$$pass,flow/eco.tcl) > /dev/null \
+			|| { tail -n 20 $(LOGS)/10_eco_$$pass.log; exit 1; }; \
+		test -f $(BUILD)/10_eco_$$pass.odb || break; \
+		$(call EXTRACT,10_eco_$${pass}); \
+	done
+	cat $(REPORTS)/10_eco_passes.rpt
+	best=$$(awk '$$1 ~ /^10_eco_/ && (name == "" || $$4 > top) {top = $$4; name = $$1} END {print name}' \
+		$(REPORTS)/10_eco_passes.rpt); \
+	test -n "$$best" || { echo "routed repair: no pass was timed"; exit 1; }; \
+	cp $(BUILD)/$$best.odb $@; \
+	cp $(REPORTS)/10_eco_$${best#10_eco_}.rpt $(REPORTS)/10_eco.rpt; \
+	echo "routed repair: $$best kept"
 $(eval $(call layout_stage,11_fill.odb,flow/fill.tcl,$(BUILD)/10_eco.odb))
 # metal fill, in two rounds (flow/metal_fill.tcl): the first is timed with its fill as ground,
 # and the second keeps the wider band beside the nets that the first left under the stated slack
@@ -187,7 +228,7 @@ $(BUILD)/11_fill.def: $(BUILD)/11_fill.odb
 # Metal1 no room for a shape
 FILL_TEST := $(BUILD)/metal_fill_test
 .PHONY: metal-fill-test
-metal-fill-test: $(BUILD)/11_fill.odb $(BUILD)/11_fill.spef scripts/metal_fill_rules_fault.py
+metal-fill-test: $(ESTIMATE_RULES) $(BUILD)/11_fill.odb $(BUILD)/11_fill.spef scripts/metal_fill_rules_fault.py
 	@mkdir -p $(FILL_TEST) $(LOGS)
 	@for fault in topmetal2 empty; do \
 		python3 scripts/metal_fill_rules_fault.py $$fault flow/metal_fill_rules.tcl $(FILL_TEST)/$$fault.tcl || exit 1; \
@@ -217,6 +258,12 @@ $(REPORTS)/spare_cells.rpt: scripts/spare_report.py $(BUILD)/final.def $(BUILD)/
 # $(1) name of the DEF and of the SPEF
 CAP_SLOW := 1.12
 CAP_FAST := 0.88
+EXTRACT = DEF=$(BUILD)/$(1).def SPEF=$(BUILD)/$(1).spef openroad -no_init -no_splash -threads $(THREADS) \
+		-exit flow/extract.tcl > $(LOGS)/$(1)_extract.log 2>&1 || { tail -n 20 $(LOGS)/$(1)_extract.log; exit 1; }; \
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(CAP_SLOW) PF/' $(BUILD)/$(1).spef > $(BUILD)/$(1)_slow.spef; \
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(CAP_FAST) PF/' $(BUILD)/$(1).spef > $(BUILD)/$(1)_fast.spef; \
+	grep -q '^\*C_UNIT $(CAP_SLOW) PF' $(BUILD)/$(1)_slow.spef; \
+	grep -q '^\*C_UNIT $(CAP_FAST) PF' $(BUILD)/$(1)_fast.spef
 define extraction
 $(STAMPS)/$(1)_spef.md5: flow/extract.tcl $(BUILD)/$(1).def FORCE
 	$$(call stamp,flow/extract.tcl $(BUILD)/$(1).def,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF))
@@ -242,7 +289,7 @@ $(BUILD)/%_grounded.def: scripts/grounded_fill_def.py $(BUILD)/%.def
 	python3 scripts/grounded_fill_def.py $(BUILD)/$*.def $@
 
 # timing of the final layout, and its timing views, one session a corner
-FINAL_TIMING_INPUTS := flow/final_timing.tcl $(BUILD)/11_final.odb $(BUILD)/final.spef $(BUILD)/final_grounded.spef \
+FINAL_TIMING_INPUTS := flow/final_timing.tcl $(LAYOUT_COMMON) $(BUILD)/11_final.odb $(BUILD)/final.spef $(BUILD)/final_grounded.spef \
 	$(LAYOUT_SDC)
 
 $(STAMPS)/11_final_timing.md5: $(FINAL_TIMING_INPUTS) FORCE
@@ -251,7 +298,7 @@ $(STAMPS)/11_final_timing.md5: $(FINAL_TIMING_INPUTS) FORCE
 $(REPORTS)/11_final_timing.rpt: $(STAMPS)/11_final_timing.md5
 	$(call PNR_RUN,11_final_timing,flow/final_timing.tcl)
 
-HANDOFF_INPUTS := flow/handoff.tcl $(BUILD)/11_final.odb $(BUILD)/final.spef $(SDC_FUNC) $(SDC_SHIFT) $(SDC_PORTS)
+HANDOFF_INPUTS := flow/handoff.tcl $(LAYOUT_COMMON) $(BUILD)/11_final.odb $(BUILD)/final.spef $(SDC_FUNC) $(SDC_SHIFT) $(SDC_PORTS)
 
 $(STAMPS)/handoff.md5: $(HANDOFF_INPUTS) FORCE
 	$(call stamp,$(HANDOFF_INPUTS),$(PNR_VERSION) $(LIB_SLOW) $(LIB_FAST))
@@ -379,7 +426,7 @@ $(UNITS_PICTURE): scripts/placement_picture.py $(BUILD)/final.def
 # setup slack of the global-route estimate against the extracted routed layout, outside CI
 CORRELATION := $(BUILD)/correlation
 .PHONY: correlation
-correlation: scripts/correlation_paths.tcl scripts/correlation_report.py $(BUILD)/9_grt.odb $(BUILD)/10_drt.odb $(BUILD)/10_drt.spef
+correlation: scripts/correlation_paths.tcl scripts/correlation_report.py $(ESTIMATE_RULES) $(BUILD)/9_grt.odb $(BUILD)/10_drt.odb $(BUILD)/10_drt.spef
 	@mkdir -p $(CORRELATION) $(LOGS)
 	CORRELATION_MODE=estimate CORRELATION_OUT=$(CORRELATION)/estimate_first.txt \
 		$(call PNR_RUN,correlation_estimate_first,scripts/correlation_paths.tcl) > /dev/null
@@ -390,6 +437,28 @@ correlation: scripts/correlation_paths.tcl scripts/correlation_report.py $(BUILD
 		CORRELATION_OTHER=$(CORRELATION)/extracted.txt \
 		$(call PNR_RUN,correlation_estimate,scripts/correlation_paths.tcl) > /dev/null
 	scripts/correlation_report.py $(CORRELATION)/estimate.txt $(CORRELATION)/extracted.txt | tee $(REPORTS)/correlation.rpt
+
+# wire estimate of each corner against the extraction of the routed layout (outside CI)
+# flow/wire_estimate_factors.txt holds the factors that the flow uses, copied from a run's fit.
+# global-route estimate of the routed netlist, fitted to the extraction before the routed repair,
+# with the kit's rules (the fit) and with the rules as the flow scales them (what remains)
+WIRE_FIT := $(BUILD)/wire_fit
+.PHONY: wire-estimate-fit
+wire-estimate-fit: scripts/wire_estimate_spef.tcl scripts/wire_estimate_fit.py $(BUILD)/9_grt.odb $(BUILD)/10_drt.spef \
+		$(ESTIMATE_RULES)
+	@mkdir -p $(WIRE_FIT) $(LOGS) $(REPORTS)
+	ESTIMATE_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ESTIMATE_SPEF=$(WIRE_FIT)/kit.spef \
+		$(call PNR_RUN,wire_estimate_kit,scripts/wire_estimate_spef.tcl) > /dev/null \
+		|| { tail -n 20 $(LOGS)/wire_estimate_kit.log; exit 1; }
+	ESTIMATE_SPEF=$(WIRE_FIT)/scaled.spef $(call PNR_RUN,wire_estimate_scaled,scripts/wire_estimate_spef.tcl) > /dev/null \
+		|| { tail -n 20 $(LOGS)/wire_estimate_scaled.log; exit 1; }
+	{ echo "kit's rules:"; \
+	python3 scripts/wire_estimate_fit.py --write $(WIRE_FIT)/factors.txt \
+		slow=$(WIRE_FIT)/kit_slow.spef,$(BUILD)/10_drt_slow.spef fast=$(WIRE_FIT)/kit_fast.spef,$(BUILD)/10_drt_fast.spef \
+		&& echo "rules scaled by the flow's factors ($(ESTIMATE_FACTORS)):" \
+		&& python3 scripts/wire_estimate_fit.py \
+		slow=$(WIRE_FIT)/scaled_slow.spef,$(BUILD)/10_drt_slow.spef fast=$(WIRE_FIT)/scaled_fast.spef,$(BUILD)/10_drt_fast.spef; \
+	} | tee $(REPORTS)/wire_estimate_fit.rpt
 
 # floorplan and scan targets of the placed design
 .PHONY: check-floorplan check-floorplan-test early function function-faults signoff ci
@@ -418,6 +487,7 @@ SIGNOFF_FLAGS :=
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 	$(MAKE) check-fill-timing
+	$(MAKE) check-setup-target
 	$(MAKE) check-floorplan check-reset-x check-scan-shift check-topmetal2 check-utilization check-grid \
 		check-displacement check-grid-feed
 
@@ -431,6 +501,29 @@ check-density: gds
 check-fill-timing: $(BUILD)/final_grounded.def
 	signoff run signoff/$(LEVEL)_fill_timing.toml --only timing --out $(BUILD)/signoff_fill_timing
 
+# setup margin for metal-only changes: the least of the setup slacks in func at the slow corner
+# without fill and with the fill as ground, against the target
+SETUP_TARGET := 0.25
+.PHONY: check-setup-target check-setup-target-test
+check-setup-target:
+	python3 scripts/check_setup_target.py --target $(SETUP_TARGET) without_fill=$(BUILD)/signoff/report.json \
+		with_fill=$(BUILD)/signoff_fill_timing/report.json | tee $(REPORTS)/setup_target.rpt
+
+# bad input: a report of the grounded-fill run whose setup slack is under the target
+SETUP_TEST := $(BUILD)/setup_target_test
+check-setup-target-test:
+	@mkdir -p $(SETUP_TEST)
+	echo '{"figures": {"setup_slack_func_slow_1p08V_125C_ns": 0.40}}' > $(SETUP_TEST)/without_fill.json
+	echo '{"figures": {"setup_slack_func_slow_1p08V_125C_ns": 0.20}}' > $(SETUP_TEST)/with_fill.json
+	python3 scripts/check_setup_target.py --target $(SETUP_TARGET) without_fill=$(SETUP_TEST)/without_fill.json \
+		with_fill=$(SETUP_TEST)/with_fill.json > $(SETUP_TEST)/check.log; \
+	status=$$?; cat $(SETUP_TEST)/check.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL  check-setup-target: .*with_fill +0.200 ns' $(SETUP_TEST)/check.log; then \
+		echo "check-setup-target-test: the report under the target failed, as it should"; \
+	else \
+		echo "check-setup-target-test: the report under the target was not failed"; exit 1; \
+	fi
+
 # trial of the metal-only procedure with the fill, on a copy of the routed block (outside CI):
 # a spare inverter's input onto a logic net, its nets routed again, Metal1 to Metal5 filled
 # again by the fill stage, then DRC with the density rules, LVS, [frozen] and the frozen-fill check
@@ -441,7 +534,7 @@ refill-trial: refill-trial-layout
 	signoff run signoff/$(LEVEL)_refill_trial.toml --only drc,lvs,frozen --out $(TRIAL)/signoff
 	$(MAKE) check-fill-frozen CHANGED_GDS=$(TRIAL)/final.gds CHECKS=$(TRIAL)
 
-refill-trial-layout: $(BUILD)/11_metal_fill.odb $(BUILD)/11_fill.spef $(BUILD)/fill_keepout_nets.txt $(BUILD)/final.gds
+refill-trial-layout: $(ESTIMATE_RULES) $(BUILD)/11_metal_fill.odb $(BUILD)/11_fill.spef $(BUILD)/fill_keepout_nets.txt $(BUILD)/final.gds
 	@mkdir -p $(TRIAL) $(LOGS)
 	TRIAL_OUT=$(TRIAL)/routed.odb $(call PNR_RUN,refill_trial,flow/refill_trial.tcl) > /dev/null \
 		|| { tail -n 20 $(LOGS)/refill_trial.log; exit 1; }
@@ -516,7 +609,7 @@ ci:
 	$(MAKE) check-reset-x check-reset-x-test check-scan-shift check-scan-shift-test
 	$(MAKE) check-topmetal2 check-topmetal2-test check-utilization check-utilization-test
 	$(MAKE) check-displacement check-displacement-test
-	$(MAKE) metal-fill-test check-fill-frozen-test
+	$(MAKE) metal-fill-test check-fill-frozen-test check-setup-target-test
 	$(MAKE) equiv equiv-test
 	$(MAKE) equiv EQUIV_NETLIST=final
 
@@ -524,3 +617,4 @@ clean:
 	rm -rf $(BUILD)
 
 include scripts/checks_layout.mk
+include scripts/setup_diagnosis.mk

@@ -1,14 +1,40 @@
 source flow/libraries.tcl
-open_routed_stage $build/10_drt.odb
+
+# passes
+# Each pass repairs on the extraction of the layout that the last pass routed, so a pass is
+# judged by the next one's reading. The loop stops once a pass gains less than 0.01 ns of setup
+# slack at the slow corner, and after three passes. Pass 1 starts from the routed layout.
+set pass $::env(ECO_PASS)
+set last [expr {$pass == 1 ? "10_drt" : "10_eco_[expr {$pass - 1}]"}]
+open_routed_stage $build/$last.odb
 set_routing_layers -signal Metal2-Metal5
 set_signoff_parts -noise_cures 0
 
 set block [ord::get_db_block]
 
-# extracted wires
-read_extracted 10_drt
-set report [open $reports/10_eco.rpt w]
-report_slack_table $report "before the repair, extracted parasitics"
+read_extracted $last
+set setup [worst_slack -max -scene slow]
+set hold [worst_slack -min -scene fast]
+set passes [open $reports/10_eco_passes.rpt [expr {$pass == 1 ? "w" : "a"}]]
+puts $passes [format "%-8s setup slow %7.3f  hold fast %7.3f" $last $setup $hold]
+close $passes
+set report [open $reports/10_eco_$pass.rpt w]
+report_slack_table $report "before pass $pass, extracted parasitics of $last"
+
+set gain_file $reports/10_eco_setup.txt
+if {$pass > 1} {
+  set file [open $gain_file]
+  set before [read -nonewline $file]
+  close $file
+  if {$setup - $before < 0.01 || $pass > 3} {
+    puts $report [format "pass [expr {$pass - 1}] gained %.3f ns: stop" [expr {$setup - $before}]]
+    close $report
+    exit
+  }
+}
+set file [open $gain_file w]
+puts $file $setup
+close $file
 
 # cells as routed
 # Only cells that repair adds, resizes or moves may move in legalization, so the routes of
@@ -120,8 +146,9 @@ dict for {name net} $nets {
 global_route -end_incremental
 puts "eco: $changed cells changed, [dict size $nets] nets rerouted"
 
-detailed_route -output_drc $reports/10_eco_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
-write_db $build/10_eco.odb
+detailed_route -output_drc $reports/10_eco_${pass}_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
+write_db $build/10_eco_$pass.odb
+write_def $build/10_eco_$pass.def
 
 puts $report "gates strengthened on the last setup misses: $strengthened"
 puts $report "cells changed: $changed, nets rerouted: [dict size $nets]"

@@ -10,7 +10,8 @@
 # their density minimum); hold is judged with and without the fill.
 source flow/libraries.tcl
 
-set fill_slack 0.15
+# the setup target of 0.25 ns and 0.05 ns for the second round's own fill
+set fill_slack 0.30
 
 open_routed_stage $build/11_metal_fill_first.odb
 read_spef -corner slow $build/11_metal_fill_first_grounded_slow.spef

@@ -98,43 +98,40 @@ foreach inst [$block getInsts] {
 }
 puts "lane regions: [dict size $regions]"
 
-# hub region (four slices)
-# The hub feeds every slice, so its cells stay in the centre band between the two middle slices,
-# in the gap that the register placement leaves for it. In the two-slice block, which keeps its
-# released placement, some hub gates went north of the inner tier and their nets to the band
-# were wired round the macros.
-if {$::env(NUM_SLICES) > 2} {
-  set band_bottom [$core_box yMin]
-  set band_top [$core_box yMax]
-  foreach inst $macros {
-    set name [plain_name $inst]
-    set box [$inst getBBox]
-    if {[regexp {^g_lane\[[345]\]\.} $name]} {
-      set band_top [expr {min($band_top, [$box yMin])}]
-    } elseif {[regexp {^(g_lane\[[89]\]|u_threshold_unit)\.} $name]} {
-      set band_bottom [expr {max($band_bottom, [$box yMax])}]
-    }
+# hub region
+# The hub feeds every slice, so its cells stay in the centre band between the middle slices, in
+# the gap that the register placement leaves for it. Without the region some hub gates went
+# north of the inner tier, and the global routes of their nets ran round the macros.
+set band_bottom [$core_box yMin]
+set band_top [$core_box yMax]
+foreach inst $macros {
+  set name [plain_name $inst]
+  set box [$inst getBBox]
+  if {[regexp {^g_lane\[[345]\]\.} $name]} {
+    set band_top [expr {min($band_top, [$box yMin])}]
+  } elseif {[regexp {^(g_lane\[[89]\]|u_threshold_unit)\.} $name]} {
+    set band_bottom [expr {max($band_bottom, [$box yMax])}]
   }
-  set slice_width [expr {([$core_box xMax] - [$core_box xMin] - [ord::microns_to_dbu 700]) / $::env(NUM_SLICES)}]
-  set hub_left [expr {[$core_box xMin] + [ord::microns_to_dbu 240] + $::env(NUM_SLICES) / 2 * $slice_width}]
-  # The region is the 160 um gap, 500 um tall at the middle of the band, which the hub fills to
-  # about a third; cells of no region stay out of it.
-  set hub_middle [expr {($band_bottom + $band_top) / 2}]
-  set hub_half [ord::microns_to_dbu 250]
-  set hub_region [odb::dbRegion_create $block hub]
-  $hub_region setRegionType INCLUSIVE
-  odb::dbBox_create $hub_region $hub_left [expr {$hub_middle - $hub_half}] \
-    [expr {$hub_left + [ord::microns_to_dbu 160]}] [expr {$hub_middle + $hub_half}]
-  set hub_cells 0
-  foreach inst [$block getInsts] {
-    if {[string match {u_soft_hub.*} [plain_name $inst]]} {
-      $hub_region addInst $inst
-      incr hub_cells
-    }
-  }
-  dict set regions hub $hub_region
-  puts "hub region: $hub_cells cells"
 }
+set slice_width [expr {([$core_box xMax] - [$core_box xMin] - [ord::microns_to_dbu 700]) / $::env(NUM_SLICES)}]
+set hub_left [expr {[$core_box xMin] + [ord::microns_to_dbu 240] + $::env(NUM_SLICES) / 2 * $slice_width}]
+# The region is the 160 um gap, 500 um tall at the middle of the band, which the hub fills to
+# about a third; cells of no region stay out of it.
+set hub_middle [expr {($band_bottom + $band_top) / 2}]
+set hub_half [ord::microns_to_dbu 250]
+set hub_region [odb::dbRegion_create $block hub]
+$hub_region setRegionType INCLUSIVE
+odb::dbBox_create $hub_region $hub_left [expr {$hub_middle - $hub_half}] \
+  [expr {$hub_left + [ord::microns_to_dbu 160]}] [expr {$hub_middle + $hub_half}]
+set hub_cells 0
+foreach inst [$block getInsts] {
+  if {[string match {u_soft_hub.*} [plain_name $inst]]} {
+    $hub_region addInst $inst
+    incr hub_cells
+  }
+}
+dict set regions hub $hub_region
+puts "hub region: $hub_cells cells"
 
 # The scan enable tree is built by location after placement, so repair leaves scan_en alone
 # and its paths do not steer the placer.
@@ -142,8 +139,61 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set_dont_touch [$scan_enable getName]
 set_false_path -from [get_ports scan_en]
 
+# spare sites
+# A first placement gives the cells around which the spare groups' sites are chosen
+# (flow/spares.tcl). The placement that is kept sees those sites as placement blockages.
+if {[info exists place_pass] && $place_pass eq "sites" && !$::env(SPARES)} {
+  set site_file [open $build/spare_sites.txt w]
+  puts $site_file "groups 0 0"
+  close $site_file
+  exit
+}
+if {![info exists place_pass] && $::env(SPARES)} {
+  set site_file [open $build/spare_sites.txt]
+  gets $site_file header
+  set reserved 0
+  while {[gets $site_file line] >= 0} {
+    odb::dbBlockage_create $block {*}[lrange $line 1 4]
+    incr reserved
+  }
+  close $site_file
+  puts "spare sites reserved: $reserved"
+}
+
 # Timing-driven placement keeps none of its trial buffers, since they would join no region.
 global_placement -timing_driven -routability_driven -density 0.68 -keep_resize_below_overflow 0
+
+if {[info exists place_pass] && $place_pass eq "sites"} {
+  set spare_step sites
+  source flow/spares.tcl
+  exit
+}
+
+# live-copy registers read by the scheduler alone
+# The drop mask and the job attributes are loaded from the ring, on paths with over 2 ns to
+# spare, and read by the scheduler's pick and attribute lookup, its worst paths. Placed with the
+# rest of the live copy, they stood up to 800 um from the scheduler, so each one moves to the
+# centroid of its loads before legalization.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_config_live\.cfg_(drop|mode|type)\[} [plain_name $inst]]} continue
+  set net [[$inst findITerm Q] getNet]
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr loads
+  }
+  if {$loads == 0} continue
+  set box [$inst getBBox]
+  $inst setLocation [expr {$sum_x / $loads - [$box getDX] / 2}] [expr {$sum_y / $loads - [$box getDY] / 2}]
+  incr moved
+}
+puts "live-copy registers moved to their loads: $moved"
 
 # The regions only steer global placement. Repair buffers on lane nets belong to no region,
 # and legalization would push them out of the channels.

@@ -45,8 +45,11 @@ set fill_nets [setting FILL_NETS ""]
 # on a setup path of less than critical_slack ns at the slow corner before fill, and of every net
 # in FILL_NETS, the fill keeps critical_keepout um away on the wire's layer and the fill layers
 # next above and below it, in place of the rules file's space to metal.
+# critical_slack is the setup target of 0.25 ns plus what the first round cost the worst path
+# without a band in release 1.3, timed with its fill as ground: 0.080 ns on the block and
+# 0.292 ns on the four-slice derivative.
 set macro_keepout 2.0
-set critical_slack 0.3
+set critical_slack [expr {0.25 + [dict get {2 0.08 4 0.29} $::env(NUM_SLICES)]}]
 set critical_keepout 2.0
 
 open_routed_stage $fill_in

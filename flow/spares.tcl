@@ -1,19 +1,16 @@
-source flow/libraries.tcl
-
-# binding paths
-# Legalization pushes aside the cells that a group lands on. In the two-slice block, which
-# keeps its released groups, that cost the combine scheduler's paths 0.2 ns of setup. In the
-# four-slice derivative a group keeps clear of every cell of a path whose setup slack at this
-# placement is below the bound, given in ns by slice count.
-set clear_slack [dict get {2 {} 4 0.5} $::env(NUM_SLICES)]
-if {$clear_slack ne {}} {
-  read_kit_liberty
-}
-read_db $build/6_stitch.odb
-if {!$::env(SPARES)} {
-  puts "spare groups: none (SPARES=0)"
-  write_db $build/6_spares.odb
-  exit
+# sites and groups
+# Global placement sources this script with spare_step set to sites, on a first placement of
+# the logic, and it writes the groups' sites. The timing-driven placement then keeps them free
+# as placement blockages, so that no logic is displaced when the groups are put in them here.
+if {![info exists spare_step]} {
+  set spare_step place
+  source flow/libraries.tcl
+  read_db $build/6_stitch.odb
+  if {!$::env(SPARES)} {
+    puts "spare groups: none (SPARES=0)"
+    write_db $build/6_spares.odb
+    exit
+  }
 }
 
 set block [ord::get_db_block]
@@ -166,42 +163,6 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] + $keep_x}] [expr {[$box yMax] + $keep_y}]]
 }
 
-# The cells of binding paths, widened by four sites and a row, are marked in bins of 5 um.
-set binding_cells 0
-set binding_paths 0
-set bin [ord::microns_to_dbu 5]
-set binding_bins [dict create]
-if {$clear_slack ne {}} {
-  read_sdc $::env(SDC_FLOW)
-  # the constraints set a variable of this name
-  set core [$block getCoreArea]
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  source $::env(PNR_HOOKS)/wire_estimates.tcl
-  estimate_parasitics -placement
-  set clear_x [expr {$site_width * 4}]
-  set clear_y $row_height
-  set seen [dict create]
-  foreach path_end [find_timing_paths -path_delay max -slack_max $clear_slack -group_path_count 20000 \
-      -endpoint_path_count 1] {
-    incr binding_paths
-    foreach point [get_property $path_end points] {
-      set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
-      if {$name eq "" || [dict exists $seen $name]} continue
-      dict set seen $name 1
-      set inst [$block findInst $name]
-      if {$inst eq "NULL" || [[$inst getMaster] getType] eq "BLOCK"} continue
-      set box [$inst getBBox]
-      for {set bx [expr {([$box xMin] - $clear_x) / $bin}]} {$bx <= ([$box xMax] + $clear_x) / $bin} {incr bx} {
-        for {set by [expr {([$box yMin] - $clear_y) / $bin}]} {$by <= ([$box yMax] + $clear_y) / $bin} {incr by} {
-          dict set binding_bins $bx,$by 1
-        }
-      }
-      incr binding_cells
-    }
-  }
-  puts "binding paths below $clear_slack ns: $binding_paths, cells kept clear of: $binding_cells"
-}
-
 proc blocked {x y} {
   global zones core group_width group_height
   if {$x < [$core xMin] || $y < [$core yMin] || $x + $group_width > [$core xMax] ||
@@ -212,21 +173,6 @@ proc blocked {x y} {
     lassign $zone left bottom right top
     if {$x + $group_width > $left && $x < $right && $y + $group_height > $bottom && $y < $top} {
       return 1
-    }
-  }
-  return [on_binding $x $y]
-}
-
-proc on_binding {x y} {
-  global binding_bins bin group_width group_height
-  if {[dict size $binding_bins] == 0} {
-    return 0
-  }
-  for {set bx [expr {$x / $bin}]} {$bx <= ($x + $group_width - 1) / $bin} {incr bx} {
-    for {set by [expr {$y / $bin}]} {$by <= ($y + $group_height - 1) / $bin} {incr by} {
-      if {[dict exists $binding_bins $bx,$by]} {
-        return 1
-      }
     }
   }
   return 0
@@ -262,32 +208,7 @@ proc free_spot {x y} {
       }
     }
   }
-  # Off the binding cells, the nearest free spot within 60 um may be nearer than a zone's side.
-  global binding_offsets
-  if {[info exists binding_offsets]} {
-    foreach offset $binding_offsets {
-      lassign $offset distance dx dy
-      if {$best ne {} && $distance >= [lindex $best 0]} break
-      lassign [snap [expr {$x + $dx}] [expr {$y + $dy}]] spot_x spot_y
-      if {![blocked $spot_x $spot_y]} {
-        set best [list [expr {abs($spot_x - $x) + abs($spot_y - $y)}] $spot_x $spot_y]
-        break
-      }
-    }
-  }
   return [lrange $best 1 2]
-}
-
-if {[dict size $binding_bins] > 0} {
-  set binding_offsets {}
-  set reach_x [ord::microns_to_dbu 60]
-  set step_x [expr {$site_width * 10}]
-  for {set dx [expr {-$reach_x}]} {$dx <= $reach_x} {incr dx $step_x} {
-    for {set dy [expr {-16 * $row_height}]} {$dy <= 16 * $row_height} {incr dy $row_height} {
-      lappend binding_offsets [list [expr {abs($dx) + abs($dy)}] $dx $dy]
-    }
-  }
-  set binding_offsets [lsort -integer -index 0 $binding_offsets]
 }
 
 set row_orient [dict create]
@@ -353,7 +274,7 @@ proc place_group {group x y} {
   }
 }
 
-# groups at the tile centroids
+# centroid of points
 proc centroid {points} {
   set sum_x 0
   set sum_y 0
@@ -364,9 +285,55 @@ proc centroid {points} {
   return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 
+# groups at the reserved sites
+if {$spare_step eq "place"} {
+  set group 0
+  set site_file [open $build/spare_sites.txt]
+  gets $site_file header
+  lassign $header -> tile_groups skipped
+  while {[gets $site_file line] >= 0} {
+    lassign $line number x y
+    place_group $number $x $y
+    incr group
+  }
+  close $site_file
+
+  # the sites were kept free by placement blockages
+  foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+  }
+  global_connect
+
+  # summary
+  set spares 0
+  set ties 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      if {[[$inst getMaster] getName] eq "sg13g2_tielo"} {
+        incr ties
+      }
+    }
+  }
+  set report [open $reports/6_spares.rpt w]
+  puts $report [format "tiles: %d columns of %.1f um, %d rows, %d tiles with cells" $columns \
+    [expr {$tile_width / [$block getDbUnitsPerMicron]}] $rows [dict size $tiles]]
+  puts $report "row bottoms (um): [lmap bottom $row_bottoms {format %.2f [ord::dbu_to_microns $bottom]}]"
+  puts $report "groups: $group, $tile_groups at tile centroids and [expr {$group - $tile_groups}] for coverage, $skipped left out for want of a free spot"
+  puts $report [format "spare cells: %d (%d tie cells), %.2f%% of %d cells" $spares $ties \
+    [expr {100.0 * $spares / ($logic_cells + $spares)}] [expr {$logic_cells + $spares}]]
+  close $report
+  puts "spare groups: $group, spare cells: $spares"
+
+  write_db $build/6_spares.odb
+  exit
+}
+
+# sites at the tile centroids
 set group 0
 set skipped 0
 set centres [dict create]
+set sites {}
 
 proc add_group {x y} {
   global group skipped zones centres group_width group_height
@@ -376,7 +343,7 @@ proc add_group {x y} {
     return
   }
   lassign $spot spot_x spot_y
-  place_group $group $spot_x $spot_y
+  lappend ::sites [list $spot_x $spot_y [expr {$spot_x + $group_width}] [expr {$spot_y + $group_height}]]
   lappend zones [list $spot_x $spot_y [expr {$spot_x + $group_width}] [expr {$spot_y + $group_height}]]
   set centre_x [expr {$spot_x + $group_width / 2}]
   set centre_y [expr {$spot_y + $group_height / 2}]
@@ -464,30 +431,13 @@ while {$uncovered ne {}} {
   add_group {*}[centroid $near]
   set uncovered [lmap point $rest {expr {[covered {*}$point] ? [continue] : $point}}]
 }
-global_connect
 
-# summary
-set spares 0
-set ties 0
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
-    incr spares
-    if {[[$inst getMaster] getName] eq "sg13g2_tielo"} {
-      incr ties
-    }
-  }
+set site_file [open $build/spare_sites.txt w]
+puts $site_file "groups $tile_groups $skipped"
+set number 0
+foreach site $sites {
+  puts $site_file "$number [join $site { }]"
+  incr number
 }
-set report [open $reports/6_spares.rpt w]
-puts $report [format "tiles: %d columns of %.1f um, %d rows, %d tiles with cells" $columns \
-  [expr {$tile_width / [$block getDbUnitsPerMicron]}] $rows [dict size $tiles]]
-puts $report "row bottoms (um): [lmap bottom $row_bottoms {format %.2f [ord::dbu_to_microns $bottom]}]"
-puts $report "groups: $group, $tile_groups at tile centroids and [expr {$group - $tile_groups}] for coverage, $skipped left out for want of a free spot"
-if {$clear_slack ne {}} {
-  puts $report "binding paths below $clear_slack ns at this placement: $binding_paths, with $binding_cells cells that groups keep clear of"
-}
-puts $report [format "spare cells: %d (%d tie cells), %.2f%% of %d cells" $spares $ties \
-  [expr {100.0 * $spares / ($logic_cells + $spares)}] [expr {$logic_cells + $spares}]]
-close $report
-puts "spare groups: $group, spare cells: $spares"
-
-write_db $build/6_spares.odb
+close $site_file
+puts "spare sites: $group, $tile_groups at tile centroids, $skipped left out"

@@ -53,61 +53,66 @@ def read(path):
     return {name: cap * scale for name, cap in caps.items()}
 
 
-parser = argparse.ArgumentParser()
-parser.add_argument("--net", action="append", default=[])
-parser.add_argument("--worst", type=int, default=0)
-parser.add_argument("--nets-file", help="a file of net names, one a line: each in a table, and their sum")
-parser.add_argument("files", nargs="+", help="LABEL=FILE")
-arguments = parser.parse_args()
-files = []
-for entry in arguments.files:
-    if "=" not in entry:
-        fail(f"give LABEL=FILE, not {entry}")
-    label, path = entry.split("=", 1)
-    files.append((label, path, read(path)))
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--net", action="append", default=[])
+    parser.add_argument("--worst", type=int, default=0)
+    parser.add_argument("--nets-file", help="a file of net names, one a line: each in a table, and their sum")
+    parser.add_argument("files", nargs="+", help="LABEL=FILE")
+    arguments = parser.parse_args()
+    files = []
+    for entry in arguments.files:
+        if "=" not in entry:
+            fail(f"give LABEL=FILE, not {entry}")
+        label, path = entry.split("=", 1)
+        files.append((label, path, read(path)))
 
-first_label, _, first = files[0]
-for label, path, caps in files:
-    print(f"{label}: {path}, {len(caps)} nets, {sum(caps.values()) / 1000.0:.3f} pF in all")
-for label, _, caps in files[1:]:
-    if set(caps) != set(first):
-        fail(f"the nets of {label} differ from those of {first_label}: "
-             f"{len(set(caps) ^ set(first))} in one only")
-    changed = sum(1 for name in first if abs(caps[name] - first[name]) > 1e-6)
-    risen = sum(1 for name in first if caps[name] - first[name] > 1e-6)
-    print(f"{label} against {first_label}: {changed} nets changed, {risen} rose")
-
-if arguments.net:
-    print(f"{'net':<50}" + "".join(f"{label:>16}" for label, _, _ in files) + "   (fF)")
-    for net in arguments.net:
-        for label, _, caps in files:
-            if net not in caps:
-                fail(f"{label} holds no net {net}")
-        print(f"{net:<50}" + "".join(f"{caps[net]:>16.3f}" for _, _, caps in files))
-
-if arguments.nets_file:
-    listed = [line.strip() for line in open(arguments.nets_file) if line.strip()]
-    if not listed:
-        fail(f"{arguments.nets_file} names no net")
-    for net in listed:
-        for label, _, caps in files:
-            if net not in caps:
-                fail(f"{label} holds no net {net} (from {arguments.nets_file})")
-    print(f"{len(listed)} nets of {arguments.nets_file}, in fF:")
-    print(f"  {'net':<60}" + "".join(f"{label:>14}" for label, _, _ in files))
-    for net in listed:
-        print(f"  {net:<60}" + "".join(f"{caps[net]:>14.3f}" for _, _, caps in files))
-    print(f"  {'sum':<60}" + "".join(f"{sum(caps[net] for net in listed):>14.3f}" for _, _, caps in files))
+    first_label, _, first = files[0]
+    for label, path, caps in files:
+        print(f"{label}: {path}, {len(caps)} nets, {sum(caps.values()) / 1000.0:.3f} pF in all")
     for label, _, caps in files[1:]:
-        changes = [caps[net] - first[net] for net in listed]
-        total = sum(first[net] for net in listed)
-        print(f"  {label} against {first_label}: sum {sum(changes):+.3f} fF ({100.0 * sum(changes) / total:+.1f}%), "
-              f"largest rise {max(changes):+.3f} fF, {sum(1 for change in changes if change > 1e-6)} of {len(listed)} rose")
+        if set(caps) != set(first):
+            fail(f"the nets of {label} differ from those of {first_label}: "
+                 f"{len(set(caps) ^ set(first))} in one only")
+        changed = sum(1 for name in first if abs(caps[name] - first[name]) > 1e-6)
+        risen = sum(1 for name in first if caps[name] - first[name] > 1e-6)
+        print(f"{label} against {first_label}: {changed} nets changed, {risen} rose")
 
-if arguments.worst and len(files) > 1:
-    second_label, _, second = files[1]
-    rises = sorted(first, key=lambda name: second[name] - first[name], reverse=True)[:arguments.worst]
-    print(f"nets that rose most from {first_label} to {second_label}, in fF:")
-    print(f"  {'net':<50}" + "".join(f"{label:>14}" for label, _, _ in files))
-    for name in rises:
-        print(f"  {name:<50}" + "".join(f"{caps[name]:>14.3f}" for _, _, caps in files))
+    if arguments.net:
+        print(f"{'net':<50}" + "".join(f"{label:>16}" for label, _, _ in files) + "   (fF)")
+        for net in arguments.net:
+            for label, _, caps in files:
+                if net not in caps:
+                    fail(f"{label} holds no net {net}")
+            print(f"{net:<50}" + "".join(f"{caps[net]:>16.3f}" for _, _, caps in files))
+
+    if arguments.nets_file:
+        listed = [line.strip() for line in open(arguments.nets_file) if line.strip()]
+        if not listed:
+            fail(f"{arguments.nets_file} names no net")
+        for net in listed:
+            for label, _, caps in files:
+                if net not in caps:
+                    fail(f"{label} holds no net {net} (from {arguments.nets_file})")
+        print(f"{len(listed)} nets of {arguments.nets_file}, in fF:")
+        print(f"  {'net':<60}" + "".join(f"{label:>14}" for label, _, _ in files))
+        for net in listed:
+            print(f"  {net:<60}" + "".join(f"{caps[net]:>14.3f}" for _, _, caps in files))
+        print(f"  {'sum':<60}" + "".join(f"{sum(caps[net] for net in listed):>14.3f}" for _, _, caps in files))
+        for label, _, caps in files[1:]:
+            changes = [caps[net] - first[net] for net in listed]
+            total = sum(first[net] for net in listed)
+            print(f"  {label} against {first_label}: sum {sum(changes):+.3f} fF ({100.0 * sum(changes) / total:+.1f}%), "
+                  f"largest rise {max(changes):+.3f} fF, {sum(1 for change in changes if change > 1e-6)} of {len(listed)} rose")
+
+    if arguments.worst and len(files) > 1:
+        second_label, _, second = files[1]
+        rises = sorted(first, key=lambda name: second[name] - first[name], reverse=True)[:arguments.worst]
+        print(f"nets that rose most from {first_label} to {second_label}, in fF:")
+        print(f"  {'net':<50}" + "".join(f"{label:>14}" for label, _, _ in files))
+        for name in rises:
+            print(f"  {name:<50}" + "".join(f"{caps[name]:>14.3f}" for _, _, caps in files))
+
+
+if __name__ == "__main__":
+    main()

@@ -11,6 +11,12 @@ gds = "build/hsdpcch/final.gds"
 [decks]
 extra_rules = false
 
+# setup margin for a metal-only change: one spare gate of the smallest drive with a few tens of
+# micrometres of new wire; the same figure with the fill as ground is held by make check-setup-target
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.25
+
 # faults of the project's own checks
 # Each one damages a built file or a source of the copy, and the check's own target must then
 # fail. make -o keeps the copy from rebuilding the layout, whose checkpoints a copy lacks. The

@@ -13,6 +13,12 @@ gds = "build/hsdpcch4/final.gds"
 [decks]
 extra_rules = false
 
+# setup margin for a metal-only change: one spare gate of the smallest drive with a few tens of
+# micrometres of new wire; the same figure with the fill as ground is held by make check-setup-target
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.25
+
 # outline fixed at the derivative's freeze: the four-slice placement's cells and macros
 # (4.142 mm2) at 63% utilization of a 1.6:1 core, 3,242.88 x 2,026.08 um, with the pin margins
 # around it (3,263.04 x 2,048.76 um); the locked limits hold the die under 7 mm2

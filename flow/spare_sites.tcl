@@ -1,0 +1,2 @@
+set place_pass sites
+source flow/global_place.tcl
