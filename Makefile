@@ -107,18 +107,21 @@ $(BUILD)/1_synth.v: $(STAMPS)/1_synth.md5
 # routed nets. The estimates read the rules with the slow corner's fitted factor
 # (flow/wire_estimate_factors.txt), since the router takes one set of rules for every corner and
 # setup binds at the slow one.
+# The scaled copy has a name of its own, so that ESTIMATE_RULES may name the kit's rules for a
+# run without the factor while the copy is still written into the build folder only.
 ESTIMATE_FACTORS := flow/wire_estimate_factors.txt
-ESTIMATE_RULES := $(BUILD)/estimate.rules
+ESTIMATE_COPY := $(BUILD)/estimate.rules
+ESTIMATE_RULES := $(ESTIMATE_COPY)
 export ESTIMATE_RULES
 
-$(ESTIMATE_RULES): scripts/estimate_rules.py $(ESTIMATE_FACTORS)
+$(ESTIMATE_COPY): scripts/estimate_rules.py $(ESTIMATE_FACTORS)
 	@mkdir -p $(@D)
 	python3 scripts/estimate_rules.py $(PLATFORM_DIR)/rcx_patterns.rules $(ESTIMATE_FACTORS) slow $@
 
 # layout stages, one script and checkpoint each
 # placement reads the flow's constraints, the timing report those of both modes.
 LAYOUT_SDC := $(SDC_FLOW) $(SDC_FUNC) $(SDC_PORTS)
-LAYOUT_COMMON := flow/libraries.tcl $(PNR_HOOKS)/wire_estimates.tcl $(ESTIMATE_RULES)
+LAYOUT_COMMON := flow/libraries.tcl $(PNR_HOOKS)/wire_estimates.tcl $(ESTIMATE_COPY)
 
 # $(1) checkpoint, $(2) script, $(3) further inputs
 define layout_stage
@@ -228,7 +231,7 @@ $(BUILD)/11_fill.def: $(BUILD)/11_fill.odb
 # Metal1 no room for a shape
 FILL_TEST := $(BUILD)/metal_fill_test
 .PHONY: metal-fill-test
-metal-fill-test: $(ESTIMATE_RULES) $(BUILD)/11_fill.odb $(BUILD)/11_fill.spef scripts/metal_fill_rules_fault.py
+metal-fill-test: $(ESTIMATE_COPY) $(BUILD)/11_fill.odb $(BUILD)/11_fill.spef scripts/metal_fill_rules_fault.py
 	@mkdir -p $(FILL_TEST) $(LOGS)
 	@for fault in topmetal2 empty; do \
 		python3 scripts/metal_fill_rules_fault.py $$fault flow/metal_fill_rules.tcl $(FILL_TEST)/$$fault.tcl || exit 1; \
@@ -426,7 +429,7 @@ $(UNITS_PICTURE): scripts/placement_picture.py $(BUILD)/final.def
 # setup slack of the global-route estimate against the extracted routed layout, outside CI
 CORRELATION := $(BUILD)/correlation
 .PHONY: correlation
-correlation: scripts/correlation_paths.tcl scripts/correlation_report.py $(ESTIMATE_RULES) $(BUILD)/9_grt.odb $(BUILD)/10_drt.odb $(BUILD)/10_drt.spef
+correlation: scripts/correlation_paths.tcl scripts/correlation_report.py $(ESTIMATE_COPY) $(BUILD)/9_grt.odb $(BUILD)/10_drt.odb $(BUILD)/10_drt.spef
 	@mkdir -p $(CORRELATION) $(LOGS)
 	CORRELATION_MODE=estimate CORRELATION_OUT=$(CORRELATION)/estimate_first.txt \
 		$(call PNR_RUN,correlation_estimate_first,scripts/correlation_paths.tcl) > /dev/null
@@ -445,7 +448,7 @@ correlation: scripts/correlation_paths.tcl scripts/correlation_report.py $(ESTIM
 WIRE_FIT := $(BUILD)/wire_fit
 .PHONY: wire-estimate-fit
 wire-estimate-fit: scripts/wire_estimate_spef.tcl scripts/wire_estimate_fit.py $(BUILD)/9_grt.odb $(BUILD)/10_drt.spef \
-		$(ESTIMATE_RULES)
+		$(ESTIMATE_COPY)
 	@mkdir -p $(WIRE_FIT) $(LOGS) $(REPORTS)
 	ESTIMATE_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ESTIMATE_SPEF=$(WIRE_FIT)/kit.spef \
 		$(call PNR_RUN,wire_estimate_kit,scripts/wire_estimate_spef.tcl) > /dev/null \
@@ -534,7 +537,7 @@ refill-trial: refill-trial-layout
 	signoff run signoff/$(LEVEL)_refill_trial.toml --only drc,lvs,frozen --out $(TRIAL)/signoff
 	$(MAKE) check-fill-frozen CHANGED_GDS=$(TRIAL)/final.gds CHECKS=$(TRIAL)
 
-refill-trial-layout: $(ESTIMATE_RULES) $(BUILD)/11_metal_fill.odb $(BUILD)/11_fill.spef $(BUILD)/fill_keepout_nets.txt $(BUILD)/final.gds
+refill-trial-layout: $(ESTIMATE_COPY) $(BUILD)/11_metal_fill.odb $(BUILD)/11_fill.spef $(BUILD)/fill_keepout_nets.txt $(BUILD)/final.gds
 	@mkdir -p $(TRIAL) $(LOGS)
 	TRIAL_OUT=$(TRIAL)/routed.odb $(call PNR_RUN,refill_trial,flow/refill_trial.tcl) > /dev/null \
 		|| { tail -n 20 $(LOGS)/refill_trial.log; exit 1; }

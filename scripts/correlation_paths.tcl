@@ -22,7 +22,12 @@ if {[info exists ::env(CORRELATION_OTHER)]} {
   while {[gets $other line] >= 0} {
     lassign $line kind name
     if {$kind ne "worst"} continue
-    set path [lindex [find_timing_paths -path_delay max -scenes slow -to [get_pins $name]] 0]
+    # an output port is an endpoint too
+    set target [get_pins -quiet $name]
+    if {$target eq ""} {
+      set target [get_ports $name]
+    }
+    set path [lindex [find_timing_paths -path_delay max -scenes slow -to $target] 0]
     puts $file [format "other %s %.4f" $name [expr {[$path slack] * 1e9}]]
   }
   close $other

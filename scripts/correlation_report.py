@@ -24,6 +24,10 @@ def summary(title, pairs):
              f"  extracted minus estimate: mean {statistics.mean(gaps):+.3f} ns, "
              f"mean of the worst 20 {statistics.mean(gaps[:20]):+.3f} ns, "
              f"range {min(gaps):+.3f} to {max(gaps):+.3f} ns"]
+    worst_gap = max(gaps[:20], key=abs)
+    met = abs(statistics.mean(gaps[:20])) <= 0.1 and abs(worst_gap) <= 0.3
+    lines.append(f"  worst 20: mean {statistics.mean(gaps[:20]):+.3f} ns, largest single gap "
+                 f"{worst_gap:+.3f} ns; within 0.1 ns in the mean and 0.3 ns each: {'met' if met else 'missed'}")
     for estimate, extracted, name in pairs[:10]:
         lines.append(f"  {estimate:+8.3f} {extracted:+8.3f} {extracted - estimate:+8.3f}  {name}")
     return lines

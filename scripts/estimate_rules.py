@@ -5,8 +5,10 @@
 
 FACTORS holds a factor for each corner (flow/wire_estimate_factors.txt); the coupling and fringe
 columns of every capacitance table are multiplied by the factor of CORNER, and the resistance
-tables are copied as they are. It fails on a missing corner and on a table row it cannot read.
+tables are copied as they are. It fails on a missing corner, on a table row it cannot read, and
+when OUT is the rules file itself or a link.
 """
+import os
 import sys
 
 
@@ -19,6 +21,9 @@ def main():
     if len(sys.argv) != 5:
         fail("usage: estimate_rules.py RULES FACTORS CORNER OUT")
     rules_path, factors_path, corner, out_path = sys.argv[1:]
+    if os.path.lexists(out_path) and (os.path.islink(out_path) or
+                                      os.path.realpath(out_path) == os.path.realpath(rules_path)):
+        fail(f"{out_path} is the rules file or a link: the copy must be a file of its own")
     factors = {}
     with open(factors_path) as stream:
         for line in stream:
