@@ -621,3 +621,4 @@ clean:
 
 include scripts/checks_layout.mk
 include scripts/setup_diagnosis.mk
+include scripts/spare_trial.mk
