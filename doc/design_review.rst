@@ -296,3 +296,71 @@ now carries, and the testbench run or flow stage that covers it. Bench runs are 
        ``decks.extra_rules = false`` and run with ``--only drc``; the extra rules run once a
        level from their own configuration.
      - The recorded time of each ``make check-density`` run.
+   * - MR-1
+     - The fill kept its band beside the nets of paths under 0.3 ns before fill and under
+       0.15 ns after its first round. The first round of release 1.3 cost the block's worst path
+       0.080 ns and the derivative's 0.292 ns, so a lane or correlator path at +0.33 ns before
+       fill could end between +0.15 and +0.25 ns.
+     - high
+     - The first round bands every path under the target of 0.25 ns plus release 1.3's loss of
+       the first round (0.33 ns on the block, 0.54 ns on the derivative), and the second round
+       every path left under 0.30 ns. Every density rule of the filled layers must still pass.
+     - ``make check-setup-target`` on the grounded-fill timing of both levels and
+       ``make check-density`` on both filled GDS files.
+   * - MR-2
+     - On the block the grounded fill read +0.075 ns and the layout without fill +0.061 ns, so
+       neither reading is always the worse one for setup, and a release at +0.10 ns would still
+       have ended in SIGNOFF PASS.
+     - high
+     - Setup binds at the smaller of the two slacks. Each level's configuration holds
+       ``setup_slack_func_slow_1p08V_125C_ns`` at 0.25 ns or more as a goal, and
+       ``make check-setup-target`` fails when either run reads under it.
+     - The goal in both levels' sign-off runs, and ``make check-setup-target-test``, which
+       fails the check on a grounded-fill report of +0.20 ns. The release 1.3 reports fail it too.
+   * - MR-3
+     - A candidate mask registered one cycle before the pick delays every lone job by a cycle
+       (HARQ-ACK 27, CQI/PCI 60), which the locked bench rejects.
+     - high
+     - The scheduler registers its requests one cycle ahead from the writer's next command,
+       the next pending flags (less this cycle's issue) and the next bank-busy flag. The drops
+       are applied at the register's output, since ``cfg_drop`` is itself a register. No
+       latency changes.
+     - The locked bench at both levels (lone HARQ-ACK 26 cycles, CQI/PCI 59), equivalence of
+       each netlist, and ``make prove-scheduler`` (induction: each registered request equals
+       the request of the present state) with ``make prove-scheduler-test``.
+   * - MR-4
+     - Groups kept clear of the cells of paths under 0.5 ns stood up to 224 um from a logic
+       cell on the derivative (157 um at the 99th percentile), against the reach of about
+       100 um.
+     - high
+     - The groups' sites are chosen on a first global placement and kept as placement
+       blockages in the timing-driven placement (``flow/spare_sites.tcl``), on both levels, and
+       the clearance is gone.
+     - The reach in ``reports/spare_cells.rpt`` of both levels, and the spare trial of MR-5.
+   * - MR-5
+     - The refill trial connects a spare inverter's input and leaves its output open, so it
+       passes at any margin.
+     - high
+     - A second trial puts a spare buffer from the nearest group in series on one of the
+       worst scheduler paths, reroutes, refills, and times the changed layout with and without
+       the fill as ground; a negative slack fails it.
+     - ``make spare-trial`` on the block.
+   * - MR-6
+     - A mean over the worst 20 endpoints hides one detoured endpoint, which alone stopped the
+       repair at global route.
+     - low
+     - The correlation report also gives the largest single gap of the worst 20, against
+       0.3 ns.
+     - ``make correlation`` on both levels.
+   * - MR-7
+     - A cell count held against the locked ceiling of 216,000 cannot fail at 102,583 and
+       156,617 cells.
+     - low
+     - The project's documents give the ceiling as a bound and never as a margin.
+     - Not a test: ``runs/synthesis_size.rst`` states the ceiling beside the counts.
+   * - MR-8
+     - Lane outputs from the north channel reach the hub in the centre band by design, so a
+       rule on nets across a tier cannot hold for every hub net.
+     - low
+     - The rule applies to nets between two hub cells only.
+     - The hub region of ``flow/global_place.tcl`` and ``make correlation``.

@@ -24,7 +24,8 @@ unit kept as its own module. The estimates are those the block was planned with.
 Unit                          Function                                             Cells     Estimate
 ============================  ===================================================  ========  ========
 finger writer                 places finger beats into the symbol banks, posts     1,294     2,000
-                              combine requests
+                              combine requests, gives the scheduler its next
+                              write command
 weight writer and bank        queues weight words, writes the weight bank and      856       300
                               captures its output
 combine scheduler             pending and overrun flags for 384 (user, slot)       12,208    1,500
@@ -544,6 +545,12 @@ corner usually has the group of the next tile nearer still. The core is cut into
 centre band is cut into seven rows of 146.4 um, 13 rows in all. A channel thus gets one row of
 groups along its middle.
 
+The sites are chosen on a first global placement of the logic (``flow/spare_sites.tcl``, the
+same placement as the stage that follows), and the timing-driven global placement then keeps
+them free as placement blockages. The groups are put into the sites after scan stitching, so
+that no logic cell is displaced by a group: in release 1.3 the block's groups, placed after
+global placement, displaced the scheduler's cells and cost its paths about 0.2 ns.
+
 The groups are weighted by the cells around them. At global placement a tile gets one group
 for every 800 of its cells, rounded, placed at the centroids of equal parts of its cells. A
 tile of the centre band holds about 700 cells (950 at the 90th percentile) and gets one group,
@@ -727,6 +734,34 @@ Port budgets outside the block are 2.9 ns on the west edge, 3.25 ns on the east 
 for the ring, each way. ``fin_ready``, ``wgt_ready`` and ``res_valid`` come straight from
 registers, and the west inputs go straight into the writers' input registers.
 
+Setup margin for metal-only changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level keeps at least 0.25 ns of setup slack in func at the slow corner, taken as the smaller
+of the slacks without fill and with the fill as ground, so that a metal-only fix can join a spare
+gate into a binding path. At slow with 5% OCV a two-input NAND of the smallest drive takes about
+0.28 ns into 23 fF, the load of 121 um of wire, so the margin covers one small spare gate with a
+few tens of micrometres of new wire, and a fix that reaches a farther group must also resize or
+buffer. The margin is a goal of each level's sign-off configuration and of
+``make check-setup-target``, which reads the run with the fill as ground; the constraints are
+not relaxed for it.
+
+The combine scheduler's arbiters read registered requests. Posts reach the pick in the cycle
+they are made, so the requests of the next cycle are computed from the finger writer's next
+command, the next pending flags and the next active bits, with the banks busy in the next cycle
+exactly when ``sym_read_next`` or ``sym_writeback_next`` is set now. ``cfg_drop``, a register
+of the live copy, masks the registered requests at their output. No latency changes. The live
+copy's ``cfg_drop``, ``cfg_mode`` and ``cfg_type`` registers are read by the scheduler alone and
+loaded from the ring on paths with over 2 ns to spare, so placement moves each to the centroid of
+its loads.
+
+Estimates before routing take the kit's extraction rules with their capacitance scaled by 1.150,
+the median ratio of the slow extraction to the estimate over the routed block's nets of 10 fF or
+more (``flow/wire_estimate_factors.txt``, ``make wire-estimate-fit``). The fast corner's ratio of
+0.907 cannot be given to the router, which takes one set of rules for every corner. The routed
+repair runs in passes of repair, incremental routing, extraction and timing, and stops when a pass
+gains less than 0.01 ns or after three passes, keeping the best pass (``flow/eco.tcl``).
+
 Power grid
 ----------
 
@@ -812,11 +847,14 @@ SRAMs                           their outline and 2 um round it on Metal1 to Met
                                 TopMetal1; Metal5 fill runs over them, since the SRAMs draw
                                 Metal1 to Metal4 only and Metal5 would otherwise end near 33%,
                                 under the 35% of M5.j
-nets of paths under 0.3 ns      2 um beside their wires, on the wire's layer and the fill layers
-before fill                     next above and below it
-nets of paths under 0.15 ns     the same band: the stage runs twice, and the first round, timed
+nets of paths under the setup   2 um beside their wires, on the wire's layer and the fill layers
+target plus the first round's   next above and below it; 0.33 ns on the block and 0.54 ns on
+loss, before fill               the derivative (0.25 ns and release 1.3's losses of 0.080 and
+                                0.292 ns)
+nets of paths under 0.30 ns     the same band: the stage runs twice, and the first round, timed
 with the first round's fill     with its fill as ground, names these nets and those within a
-                                tenth of a capacitance or slew limit for the second
+                                tenth of a capacitance or slew limit for the second; 0.30 ns
+                                is the target and 0.05 ns for the second round's own fill
 ==============================  ================================================================
 
 Activ and GatPoly are measured on the merged GDS before any is drawn, as the kit's density deck
@@ -899,19 +937,18 @@ The band between the inner tiers is 1,307 um tall. The register placement gives 
 field of 636 um: slices 0 and 1 west of a 160 um hub field, slices 2 and 3 east of it, and the
 threshold unit and result output in the 300 um at the east end, above the context bank. The hub
 sits where its fan-out to the four slices is shortest. Its cells are held in a region of the hub
-field, 500 um tall at the middle of the band, during global placement, so that none stands on
-the far side of an inner tier: in the block some hub gates went north of bank 3, and their
-nets to the band were wired round the tier at global route. The region applies to the
-derivative only, since the block keeps its released layout.
+field, 500 um tall at the middle of the band, during global placement, so that no net between
+two hub cells has pins on both sides of an inner tier: in the block some hub gates went north of
+bank 3, and their nets to the band were wired round the tier at global route. Since release 1.4
+the region holds the block's hub as well, in the gap that the block's register placement
+leaves between its two slices. Lane outputs from the north channel still reach the hub across
+the tier by design.
 
 Spare cells
 ~~~~~~~~~~~
 
-The groups are those of section Spare cells, with three settings of the derivative:
+The groups are those of section Spare cells, with two settings of the derivative:
 
-* At global placement the derivative times the design, and a group keeps clear of every cell of
-  a path with less than 0.5 ns of setup slack, widened by four sites and a row. In the block the
-  groups displaced the combine scheduler's cells and cost its paths about 0.2 ns.
 * Its tiles get a group for every 1,000 cells.
 * The coverage pass reaches 130 um. At 120 um the larger core took 286 to 298 groups, 2.04 to
   2.12% of the cells.
@@ -929,6 +966,10 @@ D7     clear 0.5 ns, 1,200 cells, 120 um      294     2.10%        +0.163
 D8     clear 0.5 ns, 1,000 cells, 125 um      291     2.08%        +0.213
 D9     clear 0.5 ns, 1,000 cells, 130 um      275     1.97%        +0.099
 =====  =====================================  ======  ===========  ==========
+
+Up to release 1.3 a derivative group also kept clear of every cell of a path with less than
+0.5 ns of setup slack at global placement, widened by four sites and a row (the "clear" column
+below). Since release 1.4 both levels reserve the sites instead (section Spare cells).
 
 The combine scheduler binds in every run, with or without spares, and the spread between runs
 (0.06 to 0.29 ns) is that of placement, larger than any cost the groups show. D9 is the layout

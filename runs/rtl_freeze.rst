@@ -29,7 +29,23 @@ Commit   Change                                       Reason
 =======  ===========================================  ==========================================
 
 A later RTL change needs a reason from a report, a review or a failing test, and is recorded
-here.
+here:
+
+=======  ===========================================  ==========================================
+Commit   Change                                       Reason
+=======  ===========================================  ==========================================
+ff688b5  the scheduler's arbiters read requests       release 1.3 sign-off path report, func at
+         registered a cycle ahead from the finger     slow: the 16 worst block endpoints
+         writer's next command, the next pending      (+0.061 ns) are scheduler registers
+         flags and the next bank-busy flag; the       launched from ``cfg_drop``, ``wr_addr``
+         writer gives its next command                and ``bank_busy``, about 25 gates before
+                                                      the pick (``runs/setup_margin.rst``)
+=======  ===========================================  ==========================================
+
+The change keeps every latency: the locked bench measured a lone HARQ-ACK at 26 cycles, a lone
+CQI/PCI job at 59 and the clearance of the block at 2,085 cycles after it, and
+``make prove-scheduler`` proves by induction over the writer and the scheduler that each
+registered request equals the request of the present state for every user that is not dropped.
 
 Outline
 -------

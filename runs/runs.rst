@@ -71,6 +71,18 @@ F6   ee7644f   sign-off       +0.100    0.000     +0.106     0         0    4.24
 F7   ee7644f   sign-off       +0.100    0.000     +0.106     0         0    4.24        four_slices.rst
 R3   69cc301   release        +0.061    0.000     +0.107     0         0    3.17        release_1.2.rst
 R4   69cc301   release        +0.100    0.000     +0.106     0         0    4.24        release_1.2.rst
+L22  ff688b5   global route   -0.941    -7.597    +0.006     0         n/a  n/r         setup_margin.rst
+L22  ff688b5   routed         +0.039    0.000     +0.094     0         0    3.17        setup_margin.rst
+D10  ff688b5   global route   +0.152    0.000     -0.059     0         n/a  n/r         setup_margin.rst
+D10  ff688b5   routed         +0.182    0.000     +0.110     0         0    4.26        setup_margin.rst
+L23  dc42c51-  routed         n/r §     n/r       n/r        0         0    n/r         setup_margin.rst
+D11  dc42c51-  routed         n/r §     n/r       n/r        0         0    n/r         setup_margin.rst
+L24  bc3b90f   global route   -0.231    -0.708    -0.236     0         n/a  n/r         setup_margin.rst
+L24  bc3b90f   routed ‖       +0.220    0.000     -0.197     0         0    n/r         setup_margin.rst
+L24  bc3b90f   routed         +0.303    0.000     +0.111     0         0    3.20        setup_margin.rst
+D12  bc3b90f   global route   +0.093    0.000     +0.032     0         n/a  n/r         setup_margin.rst
+D12  bc3b90f   routed ‖       +0.257    0.000     +0.006     0         0    n/r         setup_margin.rst
+D12  bc3b90f   routed         +0.310    0.000     +0.110     0         0    4.27        setup_margin.rst
 ===  ========  =============  ========  ========  =========  ========  ===  ==========  ==================
 
 \* synthesis estimate of the layout. S1 is ``NUM_SLICES = 4``, S2 ``NUM_SLICES = 2``. Runs up to
@@ -81,9 +93,13 @@ derivative ``hsdpcch4`` (F6 and F7 its sign-off runs, R4 its release run; R3 is 
 
 ‡ timed on the router's own extraction, which proved optimistic (extraction.rst).
 
+§ L23 and D11 (the flow of dc42c51 without its register move) were extracted with a copy of the
+platform's rules file that a make rule had scaled in place, so none of their figures stands
+(setup_margin.rst, Run L23).
+
 ‖ extracted, before the routed repair, at the slow corner; hold at slow. L19 and L20 start from
 the clock tree of L18, with the global-route changes of 7d2deb2 (L19 without the via
-resistance).
+resistance). From L24 on the hold of this row is at fast.
 
 Area is that of cells and macros, n/r where the run's database was not kept. Overflow counts tracks beyond the real capacity of a gcell
 edge. Global routing also reports edges over the capacity that its layer adjustments leave
