@@ -83,11 +83,14 @@ L24  bc3b90f   routed         +0.303    0.000     +0.111     0         0    3.20
 D12  bc3b90f   global route   +0.093    0.000     +0.032     0         n/a  n/r         setup_margin.rst
 D12  bc3b90f   routed ‖       +0.257    0.000     +0.006     0         0    n/r         setup_margin.rst
 D12  bc3b90f   routed         +0.310    0.000     +0.110     0         0    4.27        setup_margin.rst
+F8   bc3b90f   sign-off       +0.303    0.000     +0.111     0         0    3.20        release_1.4.rst
+F9   bc3b90f   sign-off       +0.309    0.000     +0.110     0         0    4.27        release_1.4.rst
 ===  ========  =============  ========  ========  =========  ========  ===  ==========  ==================
 
 \* synthesis estimate of the layout. S1 is ``NUM_SLICES = 4``, S2 ``NUM_SLICES = 2``. Runs up to
 F3 are four-slice layouts, L10 to L21 two-slice layouts, and D1 to D9 layouts of the four-slice
-derivative ``hsdpcch4`` (F6 and F7 its sign-off runs, R4 its release run; R3 is the block's).
+derivative ``hsdpcch4`` (F6 and F7 its sign-off runs, R4 its release run; R3 is the block's). F8
+and F9 are the release runs of release 1.4 on L24 and D12.
 
 † ideal clocks, before hold repair. Hold is the worst of both corners, setup is at slow.
 
