@@ -144,8 +144,12 @@ synthesized and 183,181 placed cells; mutants 27 of 30 and 19 of 20, as in relea
     PASS  grid current density: worst 0.1391 of the limit, VDD on Metal1
     PASS  register displacement: 11273 of 11274 (99.99%) within two rows and 20 um, final.def
 
-``check-grid-feed``, which release 1.3 left unrecorded, was in its ir run when this record was
-committed. ``make LEVEL=hsdpcch4 check-density`` found only TM2.c (drc 2,756 s), and ``make
+``check-grid-feed``, which release 1.3 left unrecorded, then passed (power 797 s, ir 1,752 s)::
+
+    PASS  grid current density and drop at the feed points: worst 0.1392 of the limit, VSS on
+          Metal1, worst drop 0.1075%
+
+``make LEVEL=hsdpcch4 check-density`` found only TM2.c (drc 2,756 s), and ``make
 LEVEL=hsdpcch4 handoff`` passed but for the same slack as the block's (ring_shift hold 1.705 ns
 in the view, 1.761 ns on the netlist, 0.055 ns pessimistic).
 
@@ -208,4 +212,3 @@ Not run
 
 * ``make fill-capacitance`` (the 'tool:' row fill-extraction) was not run again.
 * The kit's extra DRC rules on either filled GDS, and ``make refill-trial`` on the new layout.
-* The derivative's ``check-grid-feed`` result at the time of this record (above).
