@@ -1,4 +1,4 @@
-# proofs that two register mutants of the sign-off change no output, and that the combine
+# proofs that three register mutants of the sign-off change no output, and that the combine
 # scheduler's registered requests equal the requests of its present state
 # This file is included ahead of the Makefile's rules, whose first target stays the default goal.
 proofs_default_goal := $(.DEFAULT_GOAL)
@@ -9,10 +9,11 @@ PROOF_BUDGET := 1500
 FORMAL := tests/formal
 
 .PHONY: prove-mutants prove-mutants-test prove-config-live prove-config-live-test \
-	prove-decoder-slice prove-decoder-slice-test prove-scheduler prove-scheduler-test
+	prove-decoder-slice prove-decoder-slice-test prove-max-tree-valid prove-max-tree-valid-test \
+	prove-scheduler prove-scheduler-test
 
-prove-mutants: prove-config-live prove-decoder-slice
-prove-mutants-test: prove-config-live-test prove-decoder-slice-test
+prove-mutants: prove-config-live prove-decoder-slice prove-max-tree-valid
+prove-mutants-test: prove-config-live-test prove-decoder-slice-test prove-max-tree-valid-test
 
 # configuration copy, with eqcheck
 # The copy keeps the register's value through reset and eqcheck lets it power up at any value, so
@@ -84,11 +85,11 @@ SLICE_RTL := rtl/hsdpcch_decoder_slice.v rtl/hsdpcch_ack_codebook.v rtl/hsdpcch_
 SLICE_MODELS := $(FORMAL)/formal_reset.v $(FORMAL)/clock_gate_cell.v
 SLICE_COPY := hsdpcch_decoder_slice_mutant
 
-# $(call SLICE_MITER,name,register,miter options)
+# $(call SLICE_MITER,name,copy options,miter options)
 define SLICE_MITER
 	@rm -rf $(PROOFS)/$(1) && mkdir -p $(PROOFS)/$(1)
 	python3 $(FORMAL)/mutant_copy.py rtl/hsdpcch_decoder_slice.v $(PROOFS)/$(1)/$(SLICE_COPY).v \
-		--rename hsdpcch_decoder_slice $(SLICE_COPY) --free $(2)
+		--rename hsdpcch_decoder_slice $(SLICE_COPY) $(2)
 	yosys -q -l $(PROOFS)/$(1)/miter.log -y $(FORMAL)/miter.py -- --top decoder_slice_miter \
 		--output $(PROOFS)/$(1)/miter.il --models $(SLICE_MODELS) \
 		--sources $(SLICE_RTL) $(PROOFS)/$(1)/$(SLICE_COPY).v $(FORMAL)/decoder_slice_miter.sv $(3)
@@ -104,18 +105,43 @@ SLICE_RUN = SECONDS=0; \
 
 # slice 1's cqi_type without reset
 prove-decoder-slice:
-	$(call SLICE_MITER,decoder_slice,cqi_type,)
+	$(call SLICE_MITER,decoder_slice,--free cqi_type,)
 	@$(call SLICE_RUN,decoder_slice,proof); exit $$status
 
 # bad input: the CQI/PCI pipeline's valid bits without reset, which finish a job that never ran
 # The outputs alone are asserted, and only a counterexample (exit 2) passes.
 prove-decoder-slice-test:
-	$(call SLICE_MITER,decoder_slice_test,cqi_pipe_valid,--unpaired cqi_pipe_valid --outputs-only)
+	$(call SLICE_MITER,decoder_slice_test,--free cqi_pipe_valid,--unpaired cqi_pipe_valid --outputs-only)
 	@$(call SLICE_RUN,decoder_slice_test,fault); \
 	case $$status in \
 		2) echo "prove-decoder-slice-test: the copy without the valid bits' reset differs, as it should" ;; \
 		0) echo "prove-decoder-slice-test: the copy without the valid bits' reset passed"; exit 1 ;; \
 		*) echo "prove-decoder-slice-test: no counterexample found"; exit 1 ;; \
+	esac
+
+# slice 2's CQI/PCI tree valid register stuck at 1, from the four-slice draw
+# The copy is the slice renamed, and miter.py cuts the register's flop and ties its net high. The
+# slice's invariants are those of the proof above, since the tree's registers are unpaired there.
+CQI_TREE_VALID := 'u_cqi_max_tree.g_level[2].g_node[3].g_four.valid_register'
+ACK_TREE_VALID := 'u_ack_max_tree.g_level[2].g_node[1].g_four.valid_register'
+
+prove-max-tree-valid:
+	$(call SLICE_MITER,max_tree_valid,,--stuck $(CQI_TREE_VALID) 1)
+	@$(call SLICE_RUN,max_tree_valid,proof); exit $$status
+
+# bad input: node 1 at level 2 of the HARQ-ACK tree stuck valid, so that a codeword outside the
+# mode can win
+# The difference shows only when a job ends, eleven cycles after reset, and a search from the
+# proof's own start had not reached that cycle after 13 minutes. This search starts every register
+# at zero, so that the two slices share their gates outside the tree's cone, and runs ABC's bmc3.
+# Only a counterexample (exit 2) passes.
+prove-max-tree-valid-test:
+	$(call SLICE_MITER,max_tree_valid_test,,--stuck $(ACK_TREE_VALID) 1 --outputs-only --zero-start)
+	@$(call SLICE_RUN,max_tree_valid_test,job_fault); \
+	case $$status in \
+		2) echo "prove-max-tree-valid-test: the copy with the HARQ-ACK tree's valid register stuck at 1 differs, as it should" ;; \
+		0) echo "prove-max-tree-valid-test: the copy with the HARQ-ACK tree's valid register stuck at 1 passed"; exit 1 ;; \
+		*) echo "prove-max-tree-valid-test: no counterexample found"; exit 1 ;; \
 	esac
 
 # combine scheduler's registered requests, with SymbiYosys
