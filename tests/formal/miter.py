@@ -17,8 +17,12 @@ parser.add_argument("--output", required=True)
 parser.add_argument("--models", nargs="*", default=[])
 parser.add_argument("--sources", nargs="+", required=True)
 parser.add_argument("--unpaired", nargs="*", default=[], help="registers left out, beside the miter's")
+parser.add_argument("--stuck", nargs=2, action="append", default=[], metavar=("REGISTER", "VALUE"),
+                    help="a register of the copy whose output is held at 0 or 1, as a stuck-at mutant")
 parser.add_argument("--outputs-only", action="store_true",
                     help="asserts the outputs alone, for a search of differences")
+parser.add_argument("--zero-start", action="store_true",
+                    help="every register of both designs starts at zero, for a search from one start")
 args = parser.parse_args()
 
 
@@ -93,9 +97,38 @@ for gate in [cell for cell in module.cells_.values() if cell.type.str()[1:] in C
     print(f"miter: {moved} flops behind {gate.name.str()[1:]} take its enable", flush=True)
     module.remove(gate)
 
+# stuck registers
+# The copy's flop loses its output, and the register's net takes the constant instead. The
+# original's register is left unpaired, so that it starts at any value.
+cut = 0
+for name, value in args.stuck:
+    wire = module.wire(ys.IdString("\\mutant." + name))
+    if wire is None:
+        fail(f"{name} is not a register of the mutated copy")
+    if value not in ("0", "1"):
+        fail(f"{name} can be stuck at 0 or 1, not {value}")
+    first = cut
+    for cell in list(module.cells_.values()):
+        if cell.type.str() not in FLOPS:
+            continue
+        output = ys.SigSpec()
+        for bit in cell.getPort(ys.IdString("\\Q")).to_sigbit_vector():
+            if bit.wire is not None and bit.wire.name == wire.name:
+                output.append(ys.SigSpec(module.addWire(ys.IdString(f"$stuck$cut${cut}"))))
+                cut += 1
+            else:
+                output.append(ys.SigSpec(bit, 1))
+        cell.setPort(ys.IdString("\\Q"), output)
+    if cut - first != wire.width:
+        fail(f"{name} has {cut - first} of its {wire.width} bits driven by flops")
+    module.connect(ys.SigSpec(wire), ys.SigSpec(ys.State.S1 if value == "1" else ys.State.S0, wire.width))
+    print(f"miter: mutant.{name} stuck at {value}", flush=True)
+
 # register pairs
 # A paired register of the copy starts equal to the original's, and is asserted to stay equal.
 unpaired = module.get_string_attribute(ys.IdString("\\unpaired")).split() + args.unpaired
+# a stuck register is named exactly, since a pattern would read its brackets as a set
+unpaired += [name for name, value in args.stuck]
 if not unpaired:
     fail("the miter names no unpaired register")
 
@@ -120,7 +153,7 @@ for cell in list(module.cells_.values()):
         if bit.wire is None or not bit.wire.name.str().startswith("\\gold."):
             continue
         name = bit.wire.name.str()[len("\\gold."):]
-        match = [pattern for pattern in unpaired if fnmatch.fnmatchcase(name, pattern)]
+        match = [pattern for pattern in unpaired if pattern == name or fnmatch.fnmatchcase(name, pattern)]
         if match:
             used.update(match)
             continue
@@ -139,6 +172,11 @@ unused = sorted(set(unpaired) - used)
 if unused:
     fail(f"unpaired names that match no register: {' '.join(unused)}")
 print(f"miter: {pairs} registers paired, unpaired: {' '.join(unpaired)}", flush=True)
+
+# One start of zeros makes the two designs alike in every gate outside the mutation's cone, so that
+# a deep search of the outputs stays short. It cannot prove anything, since other starts are left out.
+if args.zero_start:
+    ys.run_pass("zinit -all", design)
 
 ys.run_pass("opt_clean", design)
 ys.run_pass("check -assert", design)

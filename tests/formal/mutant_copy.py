@@ -55,23 +55,29 @@ def free(text, register):
 
 def main():
     parser = argparse.ArgumentParser(description="Writes a copy of an RTL file in which one "
-                                     "register loses its reset, for the proofs of mutants.")
+                                     "register loses its reset, or a renamed copy alone, for the "
+                                     "proofs of mutants.")
     parser.add_argument("source")
     parser.add_argument("copy")
     parser.add_argument("--rename", nargs=2, action="append", default=[], metavar=("OLD", "NEW"),
                         help="a module name, at its declaration and its instances")
-    change = parser.add_mutually_exclusive_group(required=True)
+    change = parser.add_mutually_exclusive_group()
     change.add_argument("--hold", metavar="REGISTER", help="keeps its value through reset")
     change.add_argument("--free", metavar="REGISTER",
                         help="takes a free value (Yosys's anyseq) while in reset")
     args = parser.parse_args()
+    if not (args.hold or args.free or args.rename):
+        parser.error("nothing to change: give --hold, --free or --rename")
 
     try:
         with open(args.source) as source:
             text = source.read()
         for old, new in args.rename:
             text = rename(text, old, new)
-        text = hold(text, args.hold) if args.hold else free(text, args.free)
+        if args.hold:
+            text = hold(text, args.hold)
+        elif args.free:
+            text = free(text, args.free)
         with open(args.copy, "w") as copy:
             copy.write(text)
     except (Failure, OSError) as error:
