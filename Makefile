@@ -106,7 +106,8 @@ $(BUILD)/1_synth.v: $(STAMPS)/1_synth.md5
 # The kit's extraction rules are nominal, and the slow extraction is about 15% heavier on the
 # routed nets. The estimates read the rules with the slow corner's fitted factor
 # (flow/wire_estimate_factors.txt), since the router takes one set of rules for every corner and
-# setup binds at the slow one.
+# setup binds at the slow one. A line of the file may give one layer a factor of its own, and the
+# lines under [LEVEL] serve that level alone (scripts/estimate_rules.py).
 # The scaled copy has a name of its own, so that ESTIMATE_RULES may name the kit's rules for a
 # run without the factor while the copy is still written into the build folder only.
 ESTIMATE_FACTORS := flow/wire_estimate_factors.txt
@@ -116,7 +117,8 @@ export ESTIMATE_RULES
 
 $(ESTIMATE_COPY): scripts/estimate_rules.py $(ESTIMATE_FACTORS)
 	@mkdir -p $(@D)
-	python3 scripts/estimate_rules.py $(PLATFORM_DIR)/rcx_patterns.rules $(ESTIMATE_FACTORS) slow $@
+	python3 scripts/estimate_rules.py --lef $(TECH_LEF) --level $(LEVEL) $(PLATFORM_DIR)/rcx_patterns.rules \
+		$(ESTIMATE_FACTORS) slow $@
 
 # layout stages, one script and checkpoint each
 # placement reads the flow's constraints, the timing report those of both modes.
@@ -136,19 +138,22 @@ endef
 $(eval $(call layout_stage,2_floorplan.odb,flow/floorplan.tcl,$(BUILD)/1_synth.v flow/pdn.tcl))
 $(eval $(call layout_stage,3_scan.odb,flow/scan_swap.tcl,$(BUILD)/2_floorplan.odb))
 $(eval $(call layout_stage,4_regplace.odb,flow/register_place.tcl,$(BUILD)/3_scan.odb))
-# spare sites from a first global placement, kept free in the placement that follows
+# spare sites from a first global placement, kept free in the placement that follows, which
+# adds sites for the cells it leaves out of reach (spare_sites_placed.txt)
 SPARES_SCRIPT := flow/spares.tcl
 $(eval $(call layout_stage,spare_sites.txt,flow/spare_sites.tcl,flow/global_place.tcl $(SPARES_SCRIPT) \
 	$(BUILD)/4_regplace.odb $(BUILD)/register_sites.txt $(LAYOUT_SDC)))
-$(eval $(call layout_stage,5_gplace.odb,flow/global_place.tcl,$(BUILD)/4_regplace.odb $(BUILD)/register_sites.txt \
-	$(BUILD)/spare_sites.txt $(LAYOUT_SDC)))
+$(eval $(call layout_stage,5_gplace.odb,flow/global_place.tcl,$(SPARES_SCRIPT) $(BUILD)/4_regplace.odb \
+	$(BUILD)/register_sites.txt $(BUILD)/spare_sites.txt $(LAYOUT_SDC)))
 $(eval $(call layout_stage,6_stitch.odb,flow/scan_stitch.tcl,$(BUILD)/5_gplace.odb))
-$(eval $(call layout_stage,6_spares.odb,$(SPARES_SCRIPT),$(BUILD)/6_stitch.odb $(BUILD)/spare_sites.txt))
+$(eval $(call layout_stage,6_spares.odb,$(SPARES_SCRIPT),$(BUILD)/6_stitch.odb $(BUILD)/spare_sites_placed.txt))
 $(eval $(call layout_stage,7_dplace.odb,flow/detail_place.tcl,$(BUILD)/6_spares.odb $(BUILD)/register_sites.txt \
 	flow/register_displacement.tcl))
 
 # files written beside a checkpoint
 $(BUILD)/register_sites.txt: $(BUILD)/4_regplace.odb
+	@test -f $@
+$(BUILD)/spare_sites_placed.txt: $(BUILD)/5_gplace.odb
 	@test -f $@
 $(BUILD)/7_dplace.def: $(BUILD)/7_dplace.odb
 	@test -f $@
@@ -165,7 +170,7 @@ $(REPORTS)/7_timing_slow.rpt: $(STAMPS)/7_timing.md5
 
 # clock tree, routing and fill, one script and checkpoint each
 $(eval $(call layout_stage,8_cts.odb,flow/cts.tcl,$(BUILD)/7_dplace.odb $(LAYOUT_SDC)))
-$(eval $(call layout_stage,9_grt.odb,flow/global_route.tcl,$(BUILD)/8_cts.odb $(LAYOUT_SDC)))
+$(eval $(call layout_stage,9_grt.odb,flow/global_route.tcl,$(PNR_HOOKS)/clock_repair.tcl $(BUILD)/8_cts.odb $(LAYOUT_SDC)))
 $(eval $(call layout_stage,10_drt.odb,flow/detail_route.tcl,$(BUILD)/9_grt.odb $(LAYOUT_SDC)))
 
 # routed repair, in passes of repair, incremental routing, extraction and timing (flow/eco.tcl);
@@ -251,9 +256,9 @@ $(BUILD)/10_drt.def: $(BUILD)/10_drt.odb
 	@test -f $@
 
 # spare groups of the final layout: distance from the logic, regions and units
-$(REPORTS)/spare_cells.rpt: scripts/spare_report.py $(BUILD)/final.def $(BUILD)/spare_cells.txt
+$(REPORTS)/spare_cells.rpt: scripts/spare_report.py $(BUILD)/final.def $(BUILD)/spare_cells.txt $(REPORTS)/11_final_timing.rpt
 	python3 scripts/spare_report.py --def $(BUILD)/final.def --spares $(BUILD)/spare_cells.txt \
-		--lef $(CELL_LEF) $(MACRO_LEF) | tee $@
+		--lef $(CELL_LEF) $(MACRO_LEF) --endpoints $(BUILD)/scheduler_endpoints.txt | tee $@
 
 # extraction of a routed DEF, as sign-off extracts, with the open tools
 # The kit's pattern rules are nominal. The slow and fast corners take their capacitance 12%
@@ -301,7 +306,7 @@ $(STAMPS)/11_final_timing.md5: $(FINAL_TIMING_INPUTS) FORCE
 $(REPORTS)/11_final_timing.rpt: $(STAMPS)/11_final_timing.md5
 	$(call PNR_RUN,11_final_timing,flow/final_timing.tcl)
 
-HANDOFF_INPUTS := flow/handoff.tcl $(LAYOUT_COMMON) $(BUILD)/11_final.odb $(BUILD)/final.spef $(SDC_FUNC) $(SDC_SHIFT) $(SDC_PORTS)
+HANDOFF_INPUTS := flow/handoff.tcl $(PNR_HOOKS)/timing_view.tcl $(LAYOUT_COMMON) $(BUILD)/11_final.odb $(BUILD)/final.spef $(SDC_FUNC) $(SDC_SHIFT) $(SDC_PORTS)
 
 $(STAMPS)/handoff.md5: $(HANDOFF_INPUTS) FORCE
 	$(call stamp,$(HANDOFF_INPUTS),$(PNR_VERSION) $(LIB_SLOW) $(LIB_FAST))
@@ -426,6 +431,22 @@ $(UNITS_PICTURE): scripts/placement_picture.py $(BUILD)/final.def
 		> $(LOGS)/placement_picture.log 2>&1 || { tail -n 20 $(LOGS)/placement_picture.log; exit 1; }
 	@tail -n 1 $(LOGS)/placement_picture.log
 
+# clock arrival of clk_core at every register of the final layout, at slow on the sign-off
+# extraction without fill, with the port and macro-path registers marked, and its picture
+ARRIVAL_PICTURE := doc/clock_arrival$(PICTURE_SUFFIX).png
+.PHONY: clock-arrival
+clock-arrival: $(ARRIVAL_PICTURE)
+$(REPORTS)/clock_arrivals.tsv: scripts/clock_arrivals.tcl $(BUILD)/final.def $(BUILD)/final_slow.spef $(SDC_FUNC) $(SDC_PORTS)
+	@mkdir -p $(LOGS)
+	ARRIVAL_DEF=$(BUILD)/final.def ARRIVAL_SPEF=$(BUILD)/final_slow.spef ARRIVAL_OUT=$@ \
+		openroad -no_init -no_splash -exit scripts/clock_arrivals.tcl > $(LOGS)/clock_arrivals.log 2>&1 \
+		|| { tail -n 20 $(LOGS)/clock_arrivals.log; exit 1; }
+$(ARRIVAL_PICTURE): scripts/clock_arrival_picture.py $(REPORTS)/clock_arrivals.tsv $(BUILD)/final.def
+	klayout -zz -r scripts/clock_arrival_picture.py -rd def=$(BUILD)/final.def -rd arrivals=$(REPORTS)/clock_arrivals.tsv \
+		-rd out=$@ -rd lefs="$(CELL_LEF) $(MACRO_LEF)" -rd title="$(LEVEL): clock arrival of clk_core at slow, sign-off extraction without fill" \
+		> $(LOGS)/clock_arrival_picture.log 2>&1 || { tail -n 20 $(LOGS)/clock_arrival_picture.log; exit 1; }
+	@tail -n 1 $(LOGS)/clock_arrival_picture.log
+
 # setup slack of the global-route estimate against the extracted routed layout, outside CI
 CORRELATION := $(BUILD)/correlation
 .PHONY: correlation
@@ -445,23 +466,36 @@ correlation: scripts/correlation_paths.tcl scripts/correlation_report.py $(ESTIM
 # flow/wire_estimate_factors.txt holds the factors that the flow uses, copied from a run's fit.
 # global-route estimate of the routed netlist, fitted to the extraction before the routed repair,
 # with the kit's rules (the fit) and with the rules as the flow scales them (what remains)
+# Each layer of WIRE_FIT_LAYERS is estimated once more with its capacitance doubled, which gives
+# the layer's share of every net and so a factor of its own.
 WIRE_FIT := $(BUILD)/wire_fit
+WIRE_FIT_LAYERS := Metal2 Metal3 Metal4 Metal5
 .PHONY: wire-estimate-fit
-wire-estimate-fit: scripts/wire_estimate_spef.tcl scripts/wire_estimate_fit.py $(BUILD)/9_grt.odb $(BUILD)/10_drt.spef \
-		$(ESTIMATE_COPY)
+wire-estimate-fit: scripts/wire_estimate_spef.tcl scripts/wire_estimate_fit.py scripts/estimate_rules.py \
+		$(BUILD)/9_grt.odb $(BUILD)/10_drt.spef $(ESTIMATE_COPY)
 	@mkdir -p $(WIRE_FIT) $(LOGS) $(REPORTS)
 	ESTIMATE_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ESTIMATE_SPEF=$(WIRE_FIT)/kit.spef \
 		$(call PNR_RUN,wire_estimate_kit,scripts/wire_estimate_spef.tcl) > /dev/null \
 		|| { tail -n 20 $(LOGS)/wire_estimate_kit.log; exit 1; }
+	for layer in $(WIRE_FIT_LAYERS); do \
+		printf 'doubled 1\ndoubled %s 2\n' $$layer > $(WIRE_FIT)/doubled_$$layer.txt; \
+		python3 scripts/estimate_rules.py --lef $(TECH_LEF) $(PLATFORM_DIR)/rcx_patterns.rules \
+			$(WIRE_FIT)/doubled_$$layer.txt doubled $(WIRE_FIT)/doubled_$$layer.rules > /dev/null || exit 1; \
+		ESTIMATE_RULES=$(WIRE_FIT)/doubled_$$layer.rules ESTIMATE_SPEF=$(WIRE_FIT)/doubled_$$layer.spef \
+			$(call PNR_RUN,wire_estimate_$$layer,scripts/wire_estimate_spef.tcl) > /dev/null \
+			|| { tail -n 20 $(LOGS)/wire_estimate_$$layer.log; exit 1; }; \
+	done
 	ESTIMATE_SPEF=$(WIRE_FIT)/scaled.spef $(call PNR_RUN,wire_estimate_scaled,scripts/wire_estimate_spef.tcl) > /dev/null \
 		|| { tail -n 20 $(LOGS)/wire_estimate_scaled.log; exit 1; }
 	{ echo "kit's rules:"; \
-	python3 scripts/wire_estimate_fit.py --write $(WIRE_FIT)/factors.txt \
+	python3 scripts/wire_estimate_fit.py --write $(WIRE_FIT)/factors.txt --section $(LEVEL) \
+		$(foreach layer,$(WIRE_FIT_LAYERS),--layer $(layer)=$(WIRE_FIT)/doubled_$(layer)_slow.spef) \
 		slow=$(WIRE_FIT)/kit_slow.spef,$(BUILD)/10_drt_slow.spef fast=$(WIRE_FIT)/kit_fast.spef,$(BUILD)/10_drt_fast.spef \
-		&& echo "rules scaled by the flow's factors ($(ESTIMATE_FACTORS)):" \
+		&& echo "rules scaled by the flow's factors ($(ESTIMATE_FACTORS), $(LEVEL)):" \
 		&& python3 scripts/wire_estimate_fit.py \
 		slow=$(WIRE_FIT)/scaled_slow.spef,$(BUILD)/10_drt_slow.spef fast=$(WIRE_FIT)/scaled_fast.spef,$(BUILD)/10_drt_fast.spef; \
 	} | tee $(REPORTS)/wire_estimate_fit.rpt
+	rm -f $(WIRE_FIT)/doubled_*.spef
 
 # floorplan and scan targets of the placed design
 .PHONY: check-floorplan check-floorplan-test early function function-faults signoff ci
@@ -504,38 +538,53 @@ check-density: gds
 check-fill-timing: $(BUILD)/final_grounded.def
 	signoff run signoff/$(LEVEL)_fill_timing.toml --only timing --out $(BUILD)/signoff_fill_timing
 
-# setup margin for metal-only changes: the least of the setup slacks in func at the slow corner
-# without fill and with the fill as ground, against the target
+# margins for metal-only changes: the least of the setup slacks in func at the slow corner
+# and the largest port skew, without fill and with the fill as ground, against their targets
 SETUP_TARGET := 0.25
+PORT_SKEW_TARGET := 0.25
+SETUP_TARGET_CHECK := python3 scripts/check_setup_target.py --target $(SETUP_TARGET) --port-skew-max $(PORT_SKEW_TARGET)
 .PHONY: check-setup-target check-setup-target-test
 check-setup-target:
-	python3 scripts/check_setup_target.py --target $(SETUP_TARGET) without_fill=$(BUILD)/signoff/report.json \
+	$(SETUP_TARGET_CHECK) without_fill=$(BUILD)/signoff/report.json \
 		with_fill=$(BUILD)/signoff_fill_timing/report.json | tee $(REPORTS)/setup_target.rpt
 
-# bad input: a report of the grounded-fill run whose setup slack is under the target
+# bad inputs: a report of the grounded-fill run whose setup slack is under the target, and one
+# whose port skew is over its bound
 SETUP_TEST := $(BUILD)/setup_target_test
 check-setup-target-test:
 	@mkdir -p $(SETUP_TEST)
-	echo '{"figures": {"setup_slack_func_slow_1p08V_125C_ns": 0.40}}' > $(SETUP_TEST)/without_fill.json
-	echo '{"figures": {"setup_slack_func_slow_1p08V_125C_ns": 0.20}}' > $(SETUP_TEST)/with_fill.json
-	python3 scripts/check_setup_target.py --target $(SETUP_TARGET) without_fill=$(SETUP_TEST)/without_fill.json \
-		with_fill=$(SETUP_TEST)/with_fill.json > $(SETUP_TEST)/check.log; \
-	status=$$?; cat $(SETUP_TEST)/check.log; \
-	if [ $$status -eq 1 ] && grep -q '^FAIL  check-setup-target: .*with_fill +0.200 ns' $(SETUP_TEST)/check.log; then \
-		echo "check-setup-target-test: the report under the target failed, as it should"; \
+	echo '{"figures": {"setup_slack_func_slow_1p08V_125C_ns": 0.40, "port_skew_ns": 0.10}}' > $(SETUP_TEST)/without_fill.json
+	echo '{"figures": {"setup_slack_func_slow_1p08V_125C_ns": 0.20, "port_skew_ns": 0.10}}' > $(SETUP_TEST)/slow_fill.json
+	echo '{"figures": {"setup_slack_func_slow_1p08V_125C_ns": 0.30, "port_skew_ns": 0.40}}' > $(SETUP_TEST)/skewed_fill.json
+	$(SETUP_TARGET_CHECK) without_fill=$(SETUP_TEST)/without_fill.json \
+		with_fill=$(SETUP_TEST)/slow_fill.json > $(SETUP_TEST)/setup.log; \
+	status=$$?; cat $(SETUP_TEST)/setup.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL  check-setup-target: setup_slack.*with_fill +0.200 ns' $(SETUP_TEST)/setup.log; then \
+		echo "check-setup-target-test: the report under the setup target failed, as it should"; \
 	else \
-		echo "check-setup-target-test: the report under the target was not failed"; exit 1; \
+		echo "check-setup-target-test: the report under the setup target was not failed"; exit 1; \
+	fi
+	$(SETUP_TARGET_CHECK) without_fill=$(SETUP_TEST)/without_fill.json \
+		with_fill=$(SETUP_TEST)/skewed_fill.json > $(SETUP_TEST)/skew.log; \
+	status=$$?; cat $(SETUP_TEST)/skew.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL  check-setup-target: port_skew_ns.*with_fill 0.400 ns' $(SETUP_TEST)/skew.log \
+			&& grep -q '^PASS  check-setup-target: setup_slack' $(SETUP_TEST)/skew.log; then \
+		echo "check-setup-target-test: the report over the port skew bound failed, as it should"; \
+	else \
+		echo "check-setup-target-test: the report over the port skew bound was not failed"; exit 1; \
 	fi
 
-# trial of the metal-only procedure with the fill, on a copy of the routed block (outside CI):
-# a spare inverter's input onto a logic net, its nets routed again, Metal1 to Metal5 filled
-# again by the fill stage, then DRC with the density rules, LVS, [frozen] and the frozen-fill check
-# (refill-trial-layout makes the changed layout alone)
+# trial of the metal-only procedure with the fill, on a copy of the level's routed layout (outside
+# CI): a spare inverter's input onto a logic net, its nets routed again, Metal1 to Metal5 filled
+# again by the fill stage, each layer's density after the refill, then DRC with the density rules,
+# LVS, [frozen] and the frozen-fill check (refill-trial-layout makes the changed layout alone)
+# The frozen-fill script is called directly, since a sub-make does not inherit make's -o.
 TRIAL := $(BUILD)/refill_trial
 .PHONY: refill-trial refill-trial-layout
 refill-trial: refill-trial-layout
 	signoff run signoff/$(LEVEL)_refill_trial.toml --only drc,lvs,frozen --out $(TRIAL)/signoff
-	$(MAKE) check-fill-frozen CHANGED_GDS=$(TRIAL)/final.gds CHECKS=$(TRIAL)
+	$(PYTHON) scripts/check_fill_frozen.py $(BUILD)/final.gds $(TRIAL)/final.gds $(LAYER_PROPERTIES) \
+		| tee $(TRIAL)/fill_frozen.log
 
 refill-trial-layout: $(ESTIMATE_COPY) $(BUILD)/11_metal_fill.odb $(BUILD)/11_fill.spef $(BUILD)/fill_keepout_nets.txt $(BUILD)/final.gds
 	@mkdir -p $(TRIAL) $(LOGS)
@@ -550,6 +599,9 @@ refill-trial-layout: $(ESTIMATE_COPY) $(BUILD)/11_metal_fill.odb $(BUILD)/11_fil
 		|| { tail -n 20 $(LOGS)/refill_trial_views.log; exit 1; }
 	$(GDS_MERGE) -rd def=$(TRIAL)/final.def -rd out=$(TRIAL)/final.gds > $(LOGS)/refill_trial_gds.log 2>&1 \
 		|| { tail -n 20 $(LOGS)/refill_trial_gds.log; exit 1; }
+	klayout -b -r scripts/layer_density.py -rd gds=$(TRIAL)/final.gds -rd out=$(TRIAL)/density.rpt \
+		> $(LOGS)/refill_trial_density.log 2>&1 || { tail -n 20 $(LOGS)/refill_trial_density.log; exit 1; }
+	cat $(TRIAL)/density.rpt
 
 # what sign-off's extraction makes of the fill (outside CI): its parasitics of the routed DEF before
 # fill, of the DEF with its fill, and of the copy with the fill as ground wiring, compared net by

@@ -576,6 +576,26 @@ Key             Setting
 be the netlist synthesized from the changed RTL, which the equivalence check compares with the
 changed layout. The unused spare cells need no entry in the configuration.
 
+A spare put in series on a path costs the path its own delay and the delay of the longer wires
+to and from its group. The spare timing trial of release 1.4 (``runs/release_1.4.rst``, The spare
+timing trial) measured about 0.20 ns for a ``buf_1`` and 3.4 ps for each micrometre between the
+sink and the group at the slow corner, and ``buf_4`` is no faster at that load. A path's setup
+slack therefore buys a spare within this distance of its sink:
+
+==================  ==========================
+Setup slack (ns)    Farthest spare group (um)
+==================  ==========================
+0.25                15
+0.30                29
+0.35                44
+0.40                59
+0.50                88
+0.61                120, the groups' reach
+==================  ==========================
+
+The groups beside the combine scheduler stand within 35 um of its worst endpoints
+(``spare_cells.rpt``), which the scheduler's paths at +0.32 ns and more can use.
+
 ``make refill-trial`` carries the procedure out once on a copy of the block, with
 ``signoff/hsdpcch_refill_trial.toml`` as the changed block's configuration: one spare inverter's
 input moves from its tie net onto a logic net, both nets are routed again and Metal1 to Metal5

@@ -52,8 +52,11 @@ repair_design
 
 # setup margin
 # With 0.1 ns the repair left the lane 6 product miss (-0.24 ns) as not worth its area, and the
-# rerouted nets read up to 0.07 ns worse than its estimate. With 0.3 ns it resizes about 50 cells.
-repair_timing -setup -setup_margin 0.3 -skip_pin_swap
+# rerouted nets read up to 0.07 ns worse than its estimate. The fill as ground takes up to
+# 0.12 ns more from a path with long nets, and a repair to 0.35 ns left the derivative's path from
+# wr_data to lane 6's SRAM with inv_2 cells on nets of 0.3 pF, at +0.354 ns without fill and
+# +0.230 ns with it. The repair aims at 0.4 ns.
+repair_timing -setup -setup_margin 0.4 -skip_pin_swap
 
 # last setup misses
 # The repair leaves a few misses where a single-drive gate drives a long net, as not worth the
@@ -107,6 +110,11 @@ for {set round 0} {$round < 4} {incr round} {
 puts "last setup misses: $strengthened gates strengthened"
 
 repair_timing -hold -hold_margin 0.05
+
+# Hold buffers go in after the design repair, and a buf_1 that took over a net to two of lane 9's
+# SRAM data pins left them at 0.63 ns of slew against the pin's 0.60 ns on the derivative (run
+# D15), so the new nets are repaired too.
+repair_design
 
 foreach inst [$block getInsts] {
   set now [list [[$inst getMaster] getName] [$inst getLocation]]

@@ -20,6 +20,21 @@ set file [open $reports/11_final_timing.rpt a]
 puts $file $text
 close $file
 
+# scheduler endpoints under 0.35 ns at slow, whose metal-only fixes want a spare group within
+# 35 um (the spare report measures it)
+set file [open $build/scheduler_endpoints.txt w]
+puts $file "endpoint slack_ns x_um y_um"
+set block [ord::get_db_block]
+foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max 0.35 -group_path_count 5000 -endpoint_path_count 1] {
+  set pin [get_property $path_end endpoint]
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell eq "" || ![string match u_combine_scheduler.* [get_full_name $cell]]} continue
+  set box [[$block findInst [get_full_name $cell]] getBBox]
+  puts $file [format "%s %.3f %.2f %.2f" [get_full_name $pin] [get_property $path_end slack] \
+    [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+close $file
+
 # timing with the metal fill in place
 # Extraction leaves out a DEF's fill, so the copy of the final DEF with its fill as ground wiring
 # (the pessimistic case for setup) stands in for it. Hold is judged with and without the fill.

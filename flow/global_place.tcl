@@ -169,6 +169,27 @@ if {[info exists place_pass] && $place_pass eq "sites"} {
   exit
 }
 
+# spare coverage on the timing-driven placement
+# Cells that this placement moved out of every group's reach get sites of their own, which
+# become blockages, and the placement goes on from where it stands. On the derivative the sites
+# of the first placement left a scheduler cell 142 um from the nearest group.
+if {$::env(SPARES)} {
+  set spare_step coverage
+  for {set coverage_round 1} {$coverage_round <= 6} {incr coverage_round} {
+    source flow/spares.tcl
+    puts "coverage round $coverage_round: [llength $added_sites] sites added"
+    if {$added_sites eq {}} break
+    foreach site $added_sites {
+      odb::dbBlockage_create $block {*}$site
+    }
+    global_placement -incremental -timing_driven -routability_driven -density 0.68 -keep_resize_below_overflow 0
+  }
+} else {
+  set site_file [open $build/spare_sites_placed.txt w]
+  puts $site_file "groups 0 0"
+  close $site_file
+}
+
 # live-copy registers read by the scheduler alone
 # The drop mask and the job attributes are loaded from the ring, on paths with over 2 ns to
 # spare, and read by the scheduler's pick and attribute lookup, its worst paths. Placed with the

@@ -12,6 +12,26 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.05
 
 global_route -congestion_report_file $reports/9_congestion.rpt -verbose
 
+# clock tree on the global routes
+# The tree builder balances on straight wires, but an SRAM blocks Metal1 to Metal4 and Metal5
+# runs east and west only, so a branch between buffers north and south of a tier is routed
+# round it through the nearest channel. In release 1.4 such a branch of the block, its nets two
+# to three times their pin spans, put registers up to 0.55 ns after the mean after routing. The
+# tree is evened out on the global routes, which take those detours. The SRAM branch keeps its
+# lead on the registers, which the repair would even out.
+set sram_branch [get_cells -quiet {sram_clock* clkbuf_*_sram_clock}]
+set sram_nets [get_nets -quiet {sram_clock* clknet_*_sram_clock}]
+set_dont_touch $sram_branch
+set_dont_touch $sram_nets
+estimate_parasitics -global_routing
+global_route -start_incremental
+source $::env(PNR_HOOKS)/clock_repair.tcl
+detailed_placement
+global_route -end_incremental
+unset_dont_touch $sram_branch
+unset_dont_touch $sram_nets
+puts "clock repair: [llength $sram_branch] cells of the SRAM branch kept"
+
 # setup repair on the global routes
 # On the lanes' product paths, whose operands come from capture flops spread along 784 um of
 # SRAM edge, placement estimates read about 0.3 ns short of the extracted wires and the global

@@ -15,6 +15,13 @@ set ::timing_view 1
 read_sdc [expr {$mode eq "func" ? $::env(SDC_FUNC) : $::env(SDC_SHIFT)}]
 set_propagated_clock [all_clocks]
 
+# gate inputs one at a time
+# The hook has the router time the inputs of a gate that carry one signal one at a time, as the
+# chip's timer does. By default it lets them switch together, which read the early paths of
+# ring_shift through the ring's enable muxes about 0.06 ns faster than the netlist at slow, and
+# left the view's hold arc that much too tight.
+source $::env(PNR_HOOKS)/timing_view.tcl
+
 # constraints of the mode
 if {$corner eq "slow"} {
   write_sdc -no_timestamp $build/hsdpcch_$mode.sdc

@@ -35,14 +35,24 @@ if {[dict size $stripped] != 5 || $kept == 0} {
   error "refill trial: expected fill on Metal1 to Metal5 to strip and TopMetal1 fill to keep"
 }
 
-# the spare inverter of the group nearest the die centre
+# the free spare inverter of the group nearest the die centre, of every spare group
+# An inverter is free while its input is on a tie-low net and its output is open.
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set spare ""
 set best 0
 foreach inst [$block getInsts] {
-  if {![regexp {^spare_[0-9]+_inv_1$} [$inst getName]]} continue
+  if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_inv_1"} continue
+  set tie_net [[$inst findITerm A] getNet]
+  if {$tie_net eq "NULL" || [[$inst findITerm Y] getNet] ne "NULL"} continue
+  set tied 0
+  foreach iterm [$tie_net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+      set tied 1
+    }
+  }
+  if {!$tied} continue
   lassign [$inst getLocation] x y
   set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
   if {$spare eq "" || $distance < $best} {
@@ -51,7 +61,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$spare eq ""} {
-  error "refill trial: no spare inverter"
+  error "refill trial: no free spare inverter"
 }
 lassign [$spare getLocation] spare_x spare_y
 

@@ -24,19 +24,24 @@ if {$stripped == 0 || $kept == 0} {
 }
 
 # worst scheduler path
-# The path with the least setup slack at slow that ends in the combine scheduler is taken, since
-# that unit binds the block. The spare goes on the path's last net, in front of the register, where
-# a metal-only logic fix usually lands.
-set chosen ""
-foreach path [find_timing_paths -path_delay max -scenes slow -path_group clk_core -group_path_count 500 \
-    -endpoint_path_count 1 -sort_by_slack] {
-  if {[string match u_combine_scheduler.* [get_full_name [get_property $path endpoint]]]} {
-    set chosen $path
-    break
+# The path with the least setup slack at slow that ends in the combine scheduler is taken. The
+# spare goes on the path's last net, in front of the register, where a metal-only logic fix
+# usually lands. The search names the unit's register inputs, so that no count of worst endpoints
+# can leave the unit out on a larger level.
+set unit u_combine_scheduler
+set unit_pins {}
+foreach pin [all_registers -data_pins] {
+  if {[string match $unit.* [get_full_name $pin]]} {
+    lappend unit_pins $pin
   }
 }
+if {$unit_pins eq {}} {
+  error "spare trial: no register inputs in $unit"
+}
+set chosen [lindex [find_timing_paths -path_delay max -scenes slow -path_group clk_core -to $unit_pins \
+  -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
 if {$chosen eq ""} {
-  error "spare trial: no setup path of clk_core ends in u_combine_scheduler"
+  error "spare trial: no setup path of clk_core ends in $unit"
 }
 set endpoint [get_full_name [get_property $chosen endpoint]]
 set startpoint [get_full_name [get_property $chosen startpoint]]
@@ -52,35 +57,60 @@ foreach iterm [$logic_net getITerms] {
   }
 }
 lassign [$sink getAvgXY] found sink_x sink_y
-puts [format "spare trial: worst scheduler path %s to %s, %.3f ns at slow; net %s from %s" \
-  $startpoint $endpoint $slack [$logic_net getName] $driver]
+puts [format "spare trial: worst path into %s %s to %s, %.3f ns at slow; net %s from %s" \
+  $unit $startpoint $endpoint $slack [$logic_net getName] $driver]
 
-# free spare buffer nearest the sink, or the one that TRIAL_SPARE names
-# The smaller of the group's two buffers is used: it loads the logic net's driver least, and it
-# drives only the short wire to the sink.
+# free spare buffer nearest the sink, of every spare group
+# A buffer is free while its input is on a tie-low net and its output is open. The smaller of a
+# group's two buffers is used: it loads the logic net's driver least, and it drives only the
+# short wire to the sink. TRIAL_GROUP keeps the search to one group, TRIAL_SPARE to one buffer.
 set named ""
 if {[info exists ::env(TRIAL_SPARE)]} {
   set named $::env(TRIAL_SPARE)
 }
+set named_group ""
+if {[info exists ::env(TRIAL_GROUP)]} {
+  set named_group $::env(TRIAL_GROUP)
+}
 set spare ""
 set best 0
+set groups [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp {^spare_[0-9]+_buf_1$} [$inst getName]]} continue
-  if {$named ne "" && [$inst getName] ne $named} continue
+  set name [$inst getName]
+  if {![string match spare_* $name] || [[$inst getMaster] getName] ne "sg13g2_buf_1"} continue
+  set group [string range $name 0 end-[string length _buf_1]]
+  if {$named ne "" && $name ne $named} continue
+  if {$named_group ne "" && $group ne $named_group} continue
   set input [$inst findITerm A]
   set tie_net [$input getNet]
-  if {$tie_net eq "NULL" || ![string match spare_*_low_* [$tie_net getName]]} continue
-  if {[[$inst findITerm X] getNet] ne "NULL"} continue
+  if {$tie_net eq "NULL" || [[$inst findITerm X] getNet] ne "NULL"} continue
+  set tied 0
+  foreach iterm [$tie_net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+      set tied 1
+    }
+  }
+  if {!$tied} continue
   lassign [$input getAvgXY] found x y
   set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+  dict set groups $group 1
   if {$spare eq "" || $distance < $best} {
     set spare $inst
+    set spare_group $group
     set best $distance
   }
 }
 if {$spare eq ""} {
-  error "spare trial: no free spare buffer $named"
+  error "spare trial: no free spare buffer [string trim "$named $named_group"]"
 }
+set spare_choice "nearest free buffer"
+if {$named ne ""} {
+  set spare_choice "named in TRIAL_SPARE"
+} elseif {$named_group ne ""} {
+  set spare_choice "nearest free buffer of the group in TRIAL_GROUP"
+}
+puts [format "spare trial: %s of group %s, the %s, %.1f um from the sink; groups searched: %d" \
+  [$spare getName] $spare_group $spare_choice [ord::dbu_to_microns $best] [dict size $groups]]
 set spare_name [$spare getName]
 set wire_before [ord::dbu_to_microns [[$logic_net getWire] getLength]]
 
@@ -117,8 +147,8 @@ puts [format "spare trial: routed wire of %s %.1f um (%.1f um before), of %s %.1
   [$logic_net getName] $wire_logic $wire_before [$spare_net getName] $wire_spare]
 set stream [open $record w]
 foreach {key value} [list endpoint $endpoint startpoint $startpoint flow_slack_ns [format %.4f $slack] \
-    logic_net [$logic_net getName] driver $driver spare $spare_name spare_cell [[$spare getMaster] getName] \
-    spare_choice [expr {$named eq {} ? {nearest free buffer} : {named in TRIAL_SPARE}}] \
+    unit $unit logic_net [$logic_net getName] driver $driver spare $spare_name spare_group $spare_group \
+    spare_cell [[$spare getMaster] getName] spare_choice $spare_choice spare_groups [dict size $groups] \
     tie_net [$tie_net getName] spare_net [$spare_net getName] \
     sink_distance_um [format %.2f [ord::dbu_to_microns $best]] logic_wire_before_um [format %.2f $wire_before] \
     logic_wire_um [format %.2f $wire_logic] spare_wire_um [format %.2f $wire_spare]] {

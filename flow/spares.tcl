@@ -1,7 +1,9 @@
 # sites and groups
 # Global placement sources this script with spare_step set to sites, on a first placement of
 # the logic, and it writes the groups' sites. The timing-driven placement then keeps them free
-# as placement blockages, so that no logic is displaced when the groups are put in them here.
+# as placement blockages and sources it again with spare_step set to coverage, which adds sites
+# where that placement left cells out of reach; those become blockages too and the placement
+# goes on, so that no logic is displaced when the groups are put in them here.
 if {![info exists spare_step]} {
   set spare_step place
   source flow/libraries.tcl
@@ -28,13 +30,14 @@ set tie_fanout 8
 # tiles
 # Columns are about 150 um wide. Rows follow the floorplan: the SRAM tiers and the bands between
 # them are cut apart at the macro edges, and a band taller than a tile is cut into rows of equal
-# height, so a channel is one row of tiles. A tile gets a group for every 800 cells, rounded, at
-# the centroids of equal parts of its cells, and a tile with fewer than half that is left to the
-# coverage pass below. Ports count as cells, because their buffers are added later at the pins.
-# The four-slice core's groups are mostly set by the coverage pass, and its tiles get a group for
-# every 1,000 cells.
+# height, so a channel is one row of tiles. A tile gets a group for every 1,400 cells (1,300 on
+# the four-slice core), rounded, at the centroids of equal parts of its cells, and a tile with
+# fewer than half that is left to the coverage pass below. Ports count as cells, because their
+# buffers are added later at the pins. Most groups come from the coverage pass, and with 800
+# cells a group the coverage rounds on the timing-driven placement took the block over 2% of
+# its cells.
 set tile_pitch [ord::microns_to_dbu 150]
-set cells_per_group [dict get {2 800 4 1000} $::env(NUM_SLICES)]
+set cells_per_group [dict get {2 1400 4 1300} $::env(NUM_SLICES)]
 set columns [expr {max(1, round(double([$core dx]) / $tile_pitch))}]
 set tile_width [expr {double([$core dx]) / $columns}]
 
@@ -288,7 +291,7 @@ proc centroid {points} {
 # groups at the reserved sites
 if {$spare_step eq "place"} {
   set group 0
-  set site_file [open $build/spare_sites.txt]
+  set site_file [open $build/spare_sites_placed.txt]
   gets $site_file header
   lassign $header -> tile_groups skipped
   while {[gets $site_file line] >= 0} {
@@ -334,40 +337,104 @@ set group 0
 set skipped 0
 set centres [dict create]
 set sites {}
+set added_sites {}
 
 proc add_group {x y} {
   global group skipped zones centres group_width group_height
   set spot [free_spot $x $y]
   if {$spot eq {}} {
     incr skipped
-    return
+    return {}
   }
   lassign $spot spot_x spot_y
   lappend ::sites [list $spot_x $spot_y [expr {$spot_x + $group_width}] [expr {$spot_y + $group_height}]]
+  lappend ::added_sites [list $spot_x $spot_y [expr {$spot_x + $group_width}] [expr {$spot_y + $group_height}]]
   lappend zones [list $spot_x $spot_y [expr {$spot_x + $group_width}] [expr {$spot_y + $group_height}]]
   set centre_x [expr {$spot_x + $group_width / 2}]
   set centre_y [expr {$spot_y + $group_height / 2}]
   dict lappend centres [tile_of $centre_x $centre_y] [list $centre_x $centre_y]
   incr group
+  return [list $centre_x $centre_y]
 }
 
-foreach key [lsort -dictionary [dict keys $tiles]] {
-  set points [dict get $tiles $key]
-  set parts [expr {round(double([llength $points]) / $cells_per_group)}]
-  if {$parts == 0} continue
-  foreach part [split_points $points $parts] {
-    add_group {*}[centroid $part]
+if {$spare_step eq "sites"} {
+  foreach key [lsort -dictionary [dict keys $tiles]] {
+    set points [dict get $tiles $key]
+    set parts [expr {round(double([llength $points]) / $cells_per_group)}]
+    if {$parts == 0} continue
+    foreach part [split_points $points $parts] {
+      add_group {*}[centroid $part]
+    }
   }
+  set tile_groups $group
+} else {
+  # sites of the first placement and of earlier coverage rounds
+  set site_file [open $build/[expr {$coverage_round == 1 ? "spare_sites.txt" : "spare_sites_placed.txt"}]]
+  gets $site_file header
+  lassign $header -> tile_groups skipped
+  while {[gets $site_file line] >= 0} {
+    lassign $line number left bottom right top
+    lappend sites [list $left $bottom $right $top]
+    lappend zones [list $left $bottom $right $top]
+    set centre_x [expr {($left + $right) / 2}]
+    set centre_y [expr {($bottom + $top) / 2}]
+    dict lappend centres [tile_of $centre_x $centre_y] [list $centre_x $centre_y]
+    incr group
+  }
+  close $site_file
 }
-set tile_groups $group
+
+# groups beside the scheduler
+# A metal-only fix on the combine scheduler's worst paths can take a spare only from a group
+# within about 35 um of the endpoint. Placement reads nearly all of its endpoints under
+# 0.35 ns with ideal clocks, so its worst 20 on the timing-driven placement get up to three groups
+# of their own, at the centroids of their registers, split along the longer spread until each
+# register is within 35 um of its group.
+if {$spare_step eq "coverage" && $coverage_round == 1} {
+  estimate_parasitics -placement
+  set ranked {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    set cell [get_cells -of_objects $pin]
+    if {$cell eq "" || ![string match u_combine_scheduler.* [get_full_name $cell]]} continue
+    if {[get_property $pin lib_pin_name] eq "RESET_B"} continue
+    set box [[$block findInst [get_full_name $cell]] getBBox]
+    lappend ranked [list [get_property $path_end slack] [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set endpoints [lmap entry [lrange [lsort -real -index 0 $ranked] 0 19] {lrange $entry 1 2}]
+  set near_limit [ord::microns_to_dbu 35]
+  set scheduler_groups 0
+  if {$endpoints ne {}} {
+    for {set parts 1} {$parts < 3} {incr parts} {
+      set far 0
+      foreach cluster [split_points $endpoints $parts] {
+        lassign [centroid $cluster] centre_x centre_y
+        foreach point $cluster {
+          if {hypot([lindex $point 0] - $centre_x, [lindex $point 1] - $centre_y) > $near_limit} {
+            incr far
+          }
+        }
+      }
+      if {$far == 0} break
+    }
+    foreach cluster [split_points $endpoints $parts] {
+      set before $group
+      add_group {*}[centroid $cluster]
+      incr scheduler_groups [expr {$group - $before}]
+    }
+  }
+  puts "scheduler endpoints: [llength $endpoints], groups beside them: $scheduler_groups"
+}
 
 # coverage
 # A cell farther than 120 um from every group gets a group at the centroid of the uncovered
 # cells around it. This serves sparse tiles and the edges of tiles, where the port buffers will
 # stand. Cells that global placement left over a macro are passed over, since legalization
-# moves them out. The four-slice core is 1.35 times as large, and at 130 um its groups stay
-# under 2% of the cells.
-set reach [ord::microns_to_dbu [dict get {2 120 4 130} $::env(NUM_SLICES)]]
+# moves them out. On the timing-driven placement the reach is 117 um, because legalization and
+# repair still move cells by a few micrometres: at 120 um two cells of the block ended 121.8 um
+# from their group.
+set reach [ord::microns_to_dbu [expr {$spare_step eq "sites" ? 120 : 117}]]
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -403,15 +470,40 @@ proc over_macro {x y} {
 }
 
 # Points of a 50 um grid off the macros count as well, so that the cells that repair and the
-# clock tree add later in empty places are covered too.
+# clock tree add later in empty places are covered too. A point counts only with cells within
+# one square of the grid around its own on the block, since groups for the empty margins of the
+# core took it over 2% of its cells, and within two squares on the four-slice core, where one
+# square left clock and repair buffers of the west strip up to 145 um from a group (run D15).
 set candidates [concat {*}[dict values $tiles]]
 set grid [ord::microns_to_dbu 50]
+set squares [dict get {2 1 4 2} $::env(NUM_SLICES)]
+set offsets {}
+for {set offset -$squares} {$offset <= $squares} {incr offset} {
+  lappend offsets $offset
+}
+set occupied [dict create]
+foreach point $candidates {
+  dict set occupied "[expr {([lindex $point 0] - [$core xMin]) / $grid}],[expr {([lindex $point 1] - [$core yMin]) / $grid}]" 1
+}
 for {set x [expr {[$core xMin] + $grid / 2}]} {$x < [$core xMax]} {incr x $grid} {
   for {set y [expr {[$core yMin] + $grid / 2}]} {$y < [$core yMax]} {incr y $grid} {
-    lappend candidates [list $x $y]
+    set column [expr {($x - [$core xMin]) / $grid}]
+    set row [expr {($y - [$core yMin]) / $grid}]
+    set near 0
+    foreach dx $offsets {
+      foreach dy $offsets {
+        if {[dict exists $occupied "[expr {$column + $dx}],[expr {$row + $dy}]"]} {
+          set near 1
+        }
+      }
+    }
+    if {$near} {
+      lappend candidates [list $x $y]
+    }
   }
 }
 set uncovered {}
+set out_of_reach {}
 foreach point $candidates {
   if {![over_macro {*}$point] && ![covered {*}$point]} {
     lappend uncovered $point
@@ -428,11 +520,24 @@ while {$uncovered ne {}} {
       lappend rest $point
     }
   }
-  add_group {*}[centroid $near]
+  # Beside a macro the nearest free spot can lie beyond reach of the cell that asked for it.
+  # On the timing-driven placement such a group is not added, since it would cover nothing
+  # that asked, and the cell is listed.
+  set spot [free_spot {*}[centroid $near]]
+  if {$spare_step eq "coverage" && ($spot eq {} ||
+      hypot([lindex $spot 0] + $group_width / 2 - $x, [lindex $spot 1] + $group_height / 2 - $y) > $reach)} {
+    lappend out_of_reach [list $x $y]
+  } else {
+    add_group {*}[centroid $near]
+  }
   set uncovered [lmap point $rest {expr {[covered {*}$point] ? [continue] : $point}}]
 }
+foreach point $out_of_reach {
+  puts [format "out of reach of any free spot: %.1f %.1f" [ord::dbu_to_microns [lindex $point 0]] \
+    [ord::dbu_to_microns [lindex $point 1]]]
+}
 
-set site_file [open $build/spare_sites.txt w]
+set site_file [open $build/[expr {$spare_step eq "sites" ? "spare_sites.txt" : "spare_sites_placed.txt"}] w]
 puts $site_file "groups $tile_groups $skipped"
 set number 0
 foreach site $sites {
@@ -440,4 +545,6 @@ foreach site $sites {
   incr number
 }
 close $site_file
-puts "spare sites: $group, $tile_groups at tile centroids, $skipped left out"
+puts "spare sites: $group, $tile_groups at tile centroids, [llength $added_sites] added on this placement, $skipped left out"
+puts [format "spare cells to come: %d, %.2f%% of the cells" [expr {$group * [llength $slots]}] \
+  [expr {100.0 * $group * [llength $slots] / ($logic_cells + $group * [llength $slots])}]]

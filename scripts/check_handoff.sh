@@ -7,8 +7,7 @@ mkdir -p "$folder"
 rm -f "$folder"/*.rpt "$folder"/view_*.txt
 failed=0
 # slack agreement of each view with the netlist at its corner, in ns: how far a view's slack may
-# exceed the netlist's, and how far it may fall short, since the views' hold arcs on the ring
-# inputs are up to 0.04 ns tighter than the netlist (doc/integration.rst)
+# exceed the netlist's, and how far it may fall short (doc/integration.rst)
 export AGREE_NS=${AGREE_NS:-0.010}
 export AGREE_PESSIMISM_NS=${AGREE_PESSIMISM_NS:-0.050}
 parts=${HANDOFF_PARTS:-views slow fast agree_slow agree_fast netlist_func_slow netlist_shift_fast netlist_fill_func_slow netlist_fill_shift_fast gds}

@@ -27,7 +27,8 @@ if {[info exists ::env(CORRELATION_OTHER)]} {
     if {$target eq ""} {
       set target [get_ports $name]
     }
-    set path [lindex [find_timing_paths -path_delay max -scenes slow -to $target] 0]
+    # clk_core's own path: cfg_drop is reached from clk_ring too, about 3 ns away
+    set path [lindex [find_timing_paths -path_delay max -scenes slow -path_group clk_core -to $target] 0]
     puts $file [format "other %s %.4f" $name [expr {[$path slack] * 1e9}]]
   }
   close $other

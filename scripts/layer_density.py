@@ -87,7 +87,7 @@ def windows():
 
 
 def percent(value):
-    return "-" if value is None else f"{100 * value:.1f}"
+    return "-" if value is None else f"{100 * value:.2f}"
 
 
 lines = [

@@ -67,6 +67,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--spares", required=True, help="spare cell list of the flow")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
+    parser.add_argument("--endpoints", help="scheduler endpoints under the setup bound, with places")
+    parser.add_argument("--near", type=float, default=35.0, help="distance of a near group (um)")
     args = parser.parse_args()
 
     try:
@@ -143,6 +145,7 @@ def main():
         f"95th {numpy.percentile(distance, 95):.1f}, median {numpy.median(distance):.1f}",
         f"  cells beyond 100 um: {int((distance > 100).sum())} of {len(logic)}",
         f"  farthest: {logic[int(distance.argmax())][0]}",
+        f"  cells beyond 120 um: {int((distance > 120).sum())}",
         "",
         f"{'region':<16} {'groups':>7} {'logic cells':>12} {'cells a group':>14}",
     ]
@@ -172,6 +175,25 @@ def main():
                      f"{100.0 * unit_groups.get(unit, 0) / len(numbers):>9.1f} {unit_cells[unit]:>11} "
                      f"{100.0 * unit_cells[unit] / all_unit_cells:>8.1f}")
     lines.append(f"{'no synthesized cells':<24} {unattributed:>7}")
+
+    # scheduler endpoints under the setup bound and their nearest group
+    if args.endpoints:
+        try:
+            with open(args.endpoints) as stream:
+                rows = [line.split() for line in stream.readlines()[1:] if line.strip()]
+            ends = [(row[0], float(row[1]), float(row[2]), float(row[3])) for row in rows]
+        except (OSError, ValueError, IndexError) as error:
+            print(f"FAIL  spare cells: cannot read {args.endpoints}: {error}")
+            return 1
+        lines += ["", f"scheduler endpoints under the setup bound: {len(ends)}"]
+        if ends:
+            reach = [(numpy.sqrt(((centres - numpy.array([x, y])) ** 2).sum(axis=1)).min(), name, slack)
+                     for name, slack, x, y in ends]
+            near = sum(1 for far, _, _ in reach if far <= args.near)
+            lines.append(f"  within {args.near:.0f} um of a group: {near}; farthest {max(reach)[0]:.1f} um "
+                         f"({max(reach)[1]}, {max(reach)[2]:+.3f} ns)")
+            worst = min(reach, key=lambda entry: entry[2])
+            lines.append(f"  worst endpoint {worst[1]} ({worst[2]:+.3f} ns): nearest group {worst[0]:.1f} um")
     print("\n".join(lines))
     return 0
 

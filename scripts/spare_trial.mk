@@ -1,17 +1,19 @@
 # spare timing trial, outside CI
 # A spare buffer goes in series on the worst setup path into the combine scheduler, on a copy of the
-# routed block, so the metal-only procedure can fail on timing. spare-trial-layout makes the
-# changed layout alone.
+# level's routed layout, so the metal-only procedure can fail on timing. spare-trial-layout makes
+# the changed layout alone.
 SPARE_TRIAL := $(BUILD)/spare_trial
-# a spare buffer to take in place of the free one nearest the sink, such as a far one for a trial
-# that must fail on timing
+# the free buffer nearest the sink is taken from every spare group, unless a buffer is named, such
+# as a far one for a trial that must fail on timing, or a group whose nearest free buffer is taken
 SPARE_TRIAL_SPARE :=
+SPARE_TRIAL_GROUP :=
 SPARE_SIGNOFF = signoff run -D build=$(BUILD) -j $(THREADS)
 
 .PHONY: spare-trial spare-trial-layout
 spare-trial-layout: $(ESTIMATE_COPY) $(BUILD)/11_metal_fill.odb $(BUILD)/11_fill.spef $(BUILD)/fill_keepout_nets.txt $(BUILD)/final.gds
 	@mkdir -p $(SPARE_TRIAL) $(LOGS)
-	TRIAL_SPARE=$(SPARE_TRIAL_SPARE) TRIAL_OUT=$(SPARE_TRIAL)/routed.odb $(call PNR_RUN,spare_trial,flow/spare_trial.tcl) > /dev/null \
+	TRIAL_SPARE=$(SPARE_TRIAL_SPARE) TRIAL_GROUP=$(SPARE_TRIAL_GROUP) \
+		TRIAL_OUT=$(SPARE_TRIAL)/routed.odb $(call PNR_RUN,spare_trial,flow/spare_trial.tcl) > /dev/null \
 		|| { tail -n 20 $(LOGS)/spare_trial.log; exit 1; }
 	grep '^spare trial' $(LOGS)/spare_trial.log
 	FILL_IN=$(SPARE_TRIAL)/routed.odb FILL_OUT=$(SPARE_TRIAL)/11_metal_fill.odb FILL_LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5" \

@@ -9,9 +9,10 @@ PASSING_VERDICTS = {"PASS", "PARTIAL", "OPEN"}
 SLACK_FIGURE = re.compile(r"^(setup|hold)_slack_([a-z0-9]+)_(.+)_ns$")
 PATH_POINT = re.compile(r"(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+[\^v]\s+(\S+)\s+\((\S+)\)\s*$")
 SETUP_TIME = re.compile(r"(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+library setup time")
-CHANGE_KEYS = ["endpoint", "startpoint", "flow_slack_ns", "logic_net", "driver", "spare", "spare_cell",
-               "spare_choice", "spare_net", "sink_distance_um", "logic_wire_before_um", "logic_wire_um",
-               "spare_wire_um"]
+CHANGE_KEYS = ["endpoint", "startpoint", "flow_slack_ns", "unit", "logic_net", "driver", "spare", "spare_group",
+               "spare_cell", "spare_choice", "spare_groups", "spare_net", "sink_distance_um", "logic_wire_before_um",
+               "logic_wire_um", "spare_wire_um"]
+NUMBER_KEYS = ["flow_slack_ns", "sink_distance_um", "logic_wire_before_um", "logic_wire_um", "spare_wire_um"]
 
 
 class Missing(Exception):
@@ -35,6 +36,13 @@ def read_change(path):
     absent = [key for key in CHANGE_KEYS if key not in change]
     if absent:
         raise Missing(f"{path} lacks {', '.join(absent)}")
+    for key in NUMBER_KEYS:
+        try:
+            float(change[key])
+        except ValueError:
+            raise Missing(f"{path} gives {key} as {change[key]!r}, not a number")
+    if not change["spare_groups"].isdigit():
+        raise Missing(f"{path} gives spare_groups as {change['spare_groups']!r}, not a count")
     return change
 
 
@@ -109,7 +117,7 @@ def failed_items(report):
 def main():
     parser = argparse.ArgumentParser(description="figures and verdicts of the spare timing trial")
     parser.add_argument("--trial", type=Path, required=True, help="the trial's folder")
-    parser.add_argument("--signed-off", type=Path, required=True, help="the block's sign-off run")
+    parser.add_argument("--signed-off", type=Path, required=True, help="the level's sign-off run")
     parser.add_argument("--signed-off-fill", type=Path, required=True, help="its timing with the fill as ground")
     parser.add_argument("--out", type=Path, required=True)
     arguments = parser.parse_args()
@@ -122,13 +130,15 @@ def main():
         print(f"FAIL  spare trial: {error}")
         return 1
     endpoint, spare, driver = change["endpoint"], change["spare"], change["driver"]
+    groups = int(change["spare_groups"])
     out = [
         f"spare timing trial in {trial}",
         "",
-        f"path      the worst setup path of func at slow that ends in u_combine_scheduler, by the flow's",
+        f"path      the worst setup path of func at slow that ends in {change['unit']}, by the flow's",
         f"          timing before fill ({float(change['flow_slack_ns']):+.3f} ns): {change['startpoint']} to {endpoint}",
-        f"spare     {spare} ({change['spare_cell']}, {change['spare_choice']}), its input"
-        f" {float(change['sink_distance_um']):.1f} um from the sink in x plus y",
+        f"spare     {spare} of group {change['spare_group']} ({change['spare_cell']}, {change['spare_choice']}),"
+        f" its input {float(change['sink_distance_um']):.1f} um from the sink in x plus y",
+        f"          searched: {groups} spare group{'' if groups == 1 else 's'} with a free buffer",
         f"wire      {change['logic_net']} from {driver}: {float(change['logic_wire_before_um']):.1f} um to the sink"
         f" before, {float(change['logic_wire_um']):.1f} um to the spare after",
         f"          {change['spare_net']} (new): {float(change['spare_wire_um']):.1f} um from the spare to the sink",

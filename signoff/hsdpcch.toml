@@ -1,6 +1,9 @@
 include = ["signoff/hsdpcch.limits.toml", "signoff/hsdpcch_common.toml"]
 design = "design.json"
-patience = 3
+# The mutant check's proof that control mutant 93 changes no output takes about 27 s of the
+# 31 s of processor time that patience 3 allows, and on a loaded machine it ran out once and
+# left the mutant standing. Patience 4 gives it 41 s, as on the derivative.
+patience = 4
 
 [files]
 synth = "build/hsdpcch/1_synth.v"
@@ -16,6 +19,12 @@ extra_rules = false
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
 min = 0.25
+
+# port skew at half of its 0.5 ns bound, so that a refill after a metal-only change cannot reach
+# the bound; the figure with the fill as ground is held by make check-setup-target
+[[goal]]
+figure = "port_skew_ns"
+max = 0.25
 
 # faults of the project's own checks
 # Each one damages a built file or a source of the copy, and the check's own target must then

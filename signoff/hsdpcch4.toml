@@ -19,6 +19,12 @@ extra_rules = false
 figure = "setup_slack_func_slow_1p08V_125C_ns"
 min = 0.25
 
+# port skew at half of its 0.5 ns bound, so that a refill after a metal-only change cannot reach
+# the bound; the figure with the fill as ground is held by make check-setup-target
+[[goal]]
+figure = "port_skew_ns"
+max = 0.25
+
 # outline fixed at the derivative's freeze: the four-slice placement's cells and macros
 # (4.142 mm2) at 63% utilization of a 1.6:1 core, 3,242.88 x 2,026.08 um, with the pin margins
 # around it (3,263.04 x 2,048.76 um); the locked limits hold the die under 7 mm2

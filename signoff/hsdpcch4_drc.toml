@@ -2,9 +2,9 @@ include = "signoff/hsdpcch4.limits.toml"
 design = "designs/hsdpcch4.json"
 patience = 4
 
-# The kit's whole DRC deck on the four-slice derivative, as signoff/hsdpcch_drc.toml on the block.
-# Only drc is run with this file, outside CI (make LEVEL=hsdpcch4 check-drc-extra). The kit's
-# density rules are not run: the derivative carries no metal fill, which the chip adds.
+# The kit's whole DRC deck on the four-slice derivative's filled GDS, as signoff/hsdpcch_drc.toml
+# on the block. Only drc is run with this file, outside CI (make LEVEL=hsdpcch4 check-drc-extra).
+# The density rules run from signoff/hsdpcch4_density.toml (make LEVEL=hsdpcch4 check-density).
 
 [files]
 synth = "build/hsdpcch4/1_synth.v"

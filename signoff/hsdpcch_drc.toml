@@ -2,10 +2,11 @@ include = "signoff/hsdpcch.limits.toml"
 design = "design.json"
 patience = 3
 
-# The kit's whole DRC deck on the block: the main rules and the extra rules, which the main
-# configuration (and a release of this size) leaves out. Only drc is run with this file, outside
-# CI (make check-drc-extra, about an hour on this die). The kit's density rules are not run: the
-# block carries no metal fill, which the chip adds.
+# The kit's whole DRC deck on the block's filled GDS: the main rules and the extra rules, which
+# the main configuration (and a release of this size) leaves out. Only drc is run with this file,
+# outside CI (make check-drc-extra, about 110 minutes on the filled GDS). The density rules run
+# from signoff/hsdpcch_density.toml (make check-density), so that each of the two long runs
+# stays apart from the other.
 
 [files]
 synth = "build/hsdpcch/1_synth.v"
