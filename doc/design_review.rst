@@ -364,3 +364,64 @@ now carries, and the testbench run or flow stage that covers it. Bench runs are 
      - low
      - The rule applies to nets between two hub cells only.
      - The hub region of ``flow/global_place.tcl`` and ``make correlation``.
+   * - HC-1
+     - A coverage pass after the timing-driven placement puts groups among placed logic, which
+       displaces the scheduler's cells by about 0.2 ns, while the derivative's worst reach
+       (142 um) is at a scheduler cell that moved after the first placement.
+     - high
+     - The coverage pass runs on the timing-driven placement; its new sites become blockages and
+       the placement goes on from where it stands, until a round adds none. Each level's spare
+       count stays within 2%.
+     - The reach in ``reports/spare_cells.rpt`` (at most 120 um on both levels) and setup with
+       and without fill in the same runs (``runs/handoff_closure.rst``).
+   * - HC-2
+     - A ``buf_4`` spare is no faster than a ``buf_1`` at the trial's load, so a second trial with
+       it must fail too; the worst scheduler path passes only with a group within about 35 um.
+     - high
+     - No ``buf_4`` trial. Up to three groups beside the scheduler's worst endpoints of the
+       timing-driven placement, reserved like the others, and the trial again with the nearest
+       group's buffer.
+     - ``make spare-trial`` on the block, failing below zero; the release 1.4 trial stays listed.
+   * - HC-3
+     - A fixed density margin on the derivative's Metal3 costs the setup margin with fill.
+     - high
+     - No fixed margin. The refill and spare trials serve the derivative, and its refill trial
+       shows whether a refill keeps every layer within the deck.
+     - ``make LEVEL=hsdpcch4 refill-trial`` with density, and setup with the fill as ground.
+   * - HC-4
+     - ``make check-fill-timing`` leaves the goals out, so a port skew with the fill as ground
+       near the bound would pass unnoticed, as in release 1.4.
+     - high
+     - ``make check-setup-target`` reads ``port_skew_ns`` of both runs beside the setup slack,
+       against 0.25 ns, and ``port_skew_ns`` is a goal of each level's configuration.
+     - ``make check-setup-target`` on both levels and ``check-setup-target-test`` (a grounded
+       report of 0.40 ns fails).
+   * - HC-5
+     - One factor a corner cannot correct the longer global routes of lane 6's product nets,
+       and the router takes one rules file for every corner.
+     - high
+     - Keep those nets off the SRAM gcells at global routing, then scale each layer's rows of
+       the one rules copy, and record the correlation before adopting either.
+     - ``make correlation`` on both levels (measured; neither change adopted, with the cause and
+       a third attempt in ``runs/handoff_closure.rst``).
+   * - HC-6
+     - Mutant 93's harmlessness rests on the BIST holding flush for thousands of cycles, which a
+       proof with free inputs cannot assume.
+     - low
+     - The run that kills it was looked for: none does, and the mutant check proves it
+       equivalent; the one run that left it standing ran out of processor time, and the
+       block's patience is 4.
+     - ``make function`` on the block (``runs/handoff_closure.rst``, Mutants).
+   * - HC-7
+     - The spare and refill trials served the block only, while the derivative has the worst
+       reach and the thinnest Metal3 margin.
+     - low
+     - Both trials take ``LEVEL=hsdpcch4``, with configurations of their own.
+     - The trials on the derivative.
+   * - HC-8
+     - The DRC configuration of the extra rules still said that the block carries no fill, and
+       the port skew figure is each register's distance from the mean, not a spread.
+     - low
+     - The configurations describe the filled GDS; the documents call the figure the distance
+       from the mean.
+     - ``make check-drc-extra`` on the filled GDS of each level.

@@ -551,20 +551,28 @@ them free as placement blockages. The groups are put into the sites after scan s
 that no logic cell is displaced by a group: in release 1.3 the block's groups, placed after
 global placement, displaced the scheduler's cells and cost its paths about 0.2 ns.
 
-The groups are weighted by the cells around them. At global placement a tile gets one group
-for every 800 of its cells, rounded, placed at the centroids of equal parts of its cells. A
-tile of the centre band holds about 700 cells (950 at the 90th percentile) and gets one group,
-the two densest, with over 1,200 cells, get two, and a tile of fewer than 400 cells gets none of
-its own. A pass of coverage then gives every cell and every point of a 50 um grid off the macros
-that is still farther than 120 um from all groups a group at the centroid of the uncovered
-points around it. The grid covers the places where repair and the clock tree add cells later,
+The groups are weighted by the cells around them. At the first global placement a tile gets one
+group for every 1,400 of its cells, rounded, placed at the centroids of equal parts of its cells,
+and a tile of fewer than 700 cells gets none of its own. A pass of coverage then gives every cell
+and every point of a 50 um grid off the macros that is still farther than 120 um from all groups
+a group at the centroid of the uncovered points around it. A grid point counts only with cells in
+its square of the grid or the eight around it, since groups for the empty margins of the core
+would take the block over 2% of its cells. The grid covers the places where repair and the clock tree add cells later,
 and the ports, whose buffers stand at the pins. A group keeps 20 um from the ends of every macro
 and six rows from its long edges, clear of the macro halo, the two capture rows and the row of
 SRAM hold cells, and moves to the nearest free side of a keep-out that its centroid falls on.
 
-With about 106,000 cells at global placement, the tiles give 136 groups and coverage adds 51,
-of which 22 in the centre band, 12 in the west strip, 9 at the east end and 8 in the channels.
-The 187 groups hold 2.0% of the cells of the routed block.
+The timing-driven placement moves cells away from the sites of the first one, and in release 1.4
+it left a scheduler cell of the derivative 142 um from its nearest group. The coverage pass
+therefore runs again on the timing-driven placement, at 117 um, which leaves 3 um for
+legalization and repair: its new sites become blockages and the placement goes on from where it
+stands, until a round adds none or after six rounds. In its first round the combine scheduler's
+20 worst endpoints of that placement get up to three groups of their own, at the centroids of
+their registers, for fixes on its paths. A site whose nearest free spot lies beyond reach of the
+cell that asked for it is left out, since it would cover nothing that asked. On the block (run
+L28) the first placement gives 163 groups, 67 of them at tile centroids, and the timing-driven
+placement 25 more in six rounds, 3 of them beside the scheduler. The 188 groups hold 1.98% of
+the cells of the routed block, and no logic cell is farther than 117.0 um from one.
 
 The groups follow the data flow as the units do. The west strip holds the groups of the
 writers and input registers, the south channel those of the weight capture and lanes 6 to 9,
@@ -762,6 +770,24 @@ more (``flow/wire_estimate_factors.txt``, ``make wire-estimate-fit``). The fast 
 repair runs in passes of repair, incremental routing, extraction and timing, and stops when a pass
 gains less than 0.01 ns or after three passes, keeping the best pass (``flow/eco.tcl``).
 
+Clock tree and port skew for the hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register on a port or SRAM path stays within 0.25 ns of their mean clock arrival at every
+corner, with and without the fill as ground, half the sign-off bound of 0.5 ns, so that a refill
+after a metal-only change cannot reach the bound. The figure is the distance of the farthest
+register from the mean, not a spread. It is a goal on ``port_skew_ns`` of each level's
+configuration, and ``make check-setup-target`` reads it from the run with the fill as ground
+beside the setup slack.
+
+An SRAM blocks Metal1 to Metal4, and Metal5 runs east and west only, so a clock branch between
+buffers north and south of a tier is routed round it through the nearest channel, while the tree
+builder balances on straight wires. The tree is therefore evened out once more on the global
+routes, which take those detours, within its skew limit of 0.15 ns. The SRAM branch is held
+through that repair, since its lead on the registers is set on purpose at the clock tree stage.
+The routed repair aims at 0.4 ns of setup, because the fill as ground slows a path with long nets
+by up to 0.12 ns, and it repairs slew and load after its hold buffers.
+
 Power grid
 ----------
 
@@ -949,9 +975,14 @@ Spare cells
 
 The groups are those of section Spare cells, with two settings of the derivative:
 
-* Its tiles get a group for every 1,000 cells.
-* The coverage pass reaches 130 um. At 120 um the larger core took 286 to 298 groups, 2.04 to
-  2.12% of the cells.
+* Its tiles get a group for every 1,300 cells.
+* A grid point of the coverage pass counts with cells within two squares of the grid, since with
+  one square the clock and repair buffers of the west strip, placed after the groups, stood up to
+  145 um from a group (run D15).
+
+Up to release 1.4 its coverage pass reached 130 um, as at 120 um without the pass on the
+timing-driven placement the larger core took 286 to 298 groups, 2.04 to 2.12% of the cells. Run
+D18 has 281 groups (1.98%) at 120 um, and no logic cell farther than 118.9 um from one.
 
 Runs D4 to D9 measured the cost at the slow corner, extracted after the routed repair:
 

@@ -85,6 +85,19 @@ D12  bc3b90f   routed ‖       +0.257    0.000     +0.006     0         0    n/
 D12  bc3b90f   routed         +0.310    0.000     +0.110     0         0    4.27        setup_margin.rst
 F8   bc3b90f   sign-off       +0.303    0.000     +0.111     0         0    3.20        release_1.4.rst
 F9   bc3b90f   sign-off       +0.309    0.000     +0.110     0         0    4.27        release_1.4.rst
+CT2  bc3b90f+  global route   +0.091    0.000     +0.171 #   0         n/a  n/r         handoff_closure.rst
+L25  ce4b90a+  routed         +0.074    0.000     n/r        0         0    n/r         handoff_closure.rst
+L26  ce4b90a+  routed         +0.301    0.000     +0.109     0         0    3.20        handoff_closure.rst
+L27  ec8d3b5-  global route   +0.057    0.000     -0.011     0         n/a  n/r         handoff_closure.rst
+L27  ec8d3b5-  routed ‖       +0.026    0.000     -0.058     0         0    n/r         handoff_closure.rst
+L27  ec8d3b5-  routed         +0.368    0.000     +0.103     0         0    3.20        handoff_closure.rst
+L28  ec8d3b5   routed         +0.409    0.000     +0.103     0         0    3.20        handoff_closure.rst
+D14  ce4b90a+  routed         +0.308    0.000     +0.112     0         0    4.28        handoff_closure.rst
+D15  ce4b90a+  routed         +0.357    0.000     +0.092     0         0    4.28        handoff_closure.rst
+D16  ec8d3b5-  global route   +0.010    0.000     -0.040     0         n/a  n/r         handoff_closure.rst
+D16  ec8d3b5-  routed ‖       +0.160    0.000     -0.011     0         0    n/r         handoff_closure.rst
+D17  ec8d3b5-  routed         +0.354    0.000     +0.068     0         0    4.28        handoff_closure.rst
+D18  ec8d3b5   routed         +0.429    0.000     +0.069     0         0    4.28        handoff_closure.rst
 ===  ========  =============  ========  ========  =========  ========  ===  ==========  ==================
 
 \* synthesis estimate of the layout. S1 is ``NUM_SLICES = 4``, S2 ``NUM_SLICES = 2``. Runs up to
@@ -103,6 +116,14 @@ platform's rules file that a make rule had scaled in place, so none of their fig
 ‖ extracted, before the routed repair, at the slow corner; hold at slow. L19 and L20 start from
 the clock tree of L18, with the global-route changes of 7d2deb2 (L19 without the via
 resistance). From L24 on the hold of this row is at fast.
+
+\# hold at slow. CT2 is the global routing stage of the flow after release 1.4 run on L24's clock
+tree, with the tree evened out on the global routes (setup -0.231 ns and hold -0.051 ns before).
+L25 evened the SRAM branch out as well and lost the SRAMs' lead (void). ``ec8d3b5-`` is that
+commit with the tree repair inline in the global routing script, and with the routed repair at
+0.35 ns and without its slew repair after hold buffers. L28 and D18 reuse the stages of L27 and
+D16 up to the routed repair, which differ from ec8d3b5 only in where the tree repair's command
+stands. D17's fill read a grounded-fill SPEF of D16 and was built again (its routed row stands).
 
 Area is that of cells and macros, n/r where the run's database was not kept. Overflow counts tracks beyond the real capacity of a gcell
 edge. Global routing also reports edges over the capacity that its layer adjustments leave
