@@ -240,6 +240,18 @@ each layer and level, and the flow's factors file gives the same rules copy as b
 byte. The second lookup of ``scripts/correlation_paths.tcl`` now keeps to ``clk_core``: for an
 endpoint also reached from ``clk_ring`` (``cfg_drop``) it had taken a path about 3 ns away.
 
+On run L28, with this release's tree repair and routed repair and the flow's single factor,
+``make correlation`` reads +0.261 ns in the mean of the worst 20 by the estimate and +0.454 ns at
+its worst single endpoint (``g_lane[3].u_combiner_lane.product_i[14]``), and +0.021 and -0.378 ns
+by the extraction (``g_lane[6].u_symbol_bank.u_sram.u_macro/A_ADDR[3]``, +0.404 ns by the
+estimate and +0.026 ns extracted): the extraction's mean is met, the rest missed. On run D18 it
+reads +0.388 and +0.634 ns by the estimate (``g_lane[3].u_combiner_lane.product_q[14]``) and
++0.104 and -0.443 ns by the extraction (``g_lane[7].u_symbol_bank.u_sram.u_macro/A_MEN``, +0.730
+by the estimate and +0.287 ns extracted), so the derivative now misses the extraction's bounds as
+well, which release 1.4 met (+0.025 and +0.257 ns). The largest gaps by the extraction are SRAM
+control and address inputs, whose estimates read optimistic, and by the estimate the lane
+products, whose estimates read pessimistic, as before.
+
 What is left is a spread from net to net, not a bias: after the layer fit the ratio of extracted to
 estimated capacitance still runs from 0.83 to 1.21 (10th to 90th percentile), and it grows with the
 net (Metal4-heavy nets: median 1.10, but 1.22 for nets of 100 fF or more). Placement and repair
