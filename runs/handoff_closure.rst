@@ -327,6 +327,16 @@ narrower keep-out on the other three edges gives Metal1 to Metal4 more room with
 wire. It was not taken in these runs, so density and setup with the fill as ground on it are left
 to the release, in the same run.
 
+Continuous integration
+----------------------
+
+``bash .ci/run`` on a clean clone of ae8b3df, with an empty HOME and no other large run beside it
+but a correlation run in its first minutes, passed in 41.4 minutes (2,482 s, against the 45 asked):
+the function runs of both levels with the derivative's bench fault, the block's flow to GDS with
+the fill (188 spare groups, as in L28), the early sign-off and the own checks with their bad
+inputs, among them ``check-setup-target-test`` failing both bad reports, and the equivalence of
+the final netlist with the RTL.
+
 Left for the release
 --------------------
 
