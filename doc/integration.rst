@@ -152,8 +152,8 @@ Reset               Minimum low time                Clears
 ==================  ==============================  ==========================================
 
 After ``rst_core_n`` is released, the block writes the start word into its 256 context words,
-one a cycle. ``fin_ready`` and ``wgt_ready`` stay low until this sweep ends, at least 256
-clk_core cycles after the release.
+one a cycle. ``fin_ready`` and ``wgt_ready`` stay low until this sweep ends, and rise together
+262 clk_core cycles after the first clk_core edge that samples the release.
 
 A core reset alone leaves the content of the ring in place but clears the live configuration.
 The host then raises ``ring_update`` again, without shifting, to restore the users. A ring reset

@@ -14,7 +14,7 @@ Ports
 Port               Dir    Width  Clock     Description
 =================  =====  =====  ========  ===================================================
 ``clk_core``       in     1                core clock, 153.6 MHz
-``clk_ring``       in     1                ring clock, 20 MHz, asynchronous to ``clk_core``
+``clk_ring``       in     1                ring clock, 20 MHz or slower, asynchronous to ``clk_core``
 ``rst_core_n``     in     1                core reset, asynchronous, active low
 ``rst_ring_n``     in     1                ring reset, asynchronous, active low
 ``fin_valid``      in     1      core      finger beat offered
@@ -120,8 +120,8 @@ Bits          Field
 23            dtx: the metric is below the user's threshold
 22            overrun: a write reached a word of this job, or of the slot 1 combine
               whose soft values it read, while that combine was waiting
-21            incomplete: CQI/PCI decoded without the slot 1 soft values of this
-              sub-frame (always 0 for HARQ-ACK)
+21            incomplete: the CQI/PCI combine was issued while the user's slot 1 flag
+              was 0 (section Result flags), always 0 for HARQ-ACK
 20:10         metric, ``M >> 3`` clamped to 0 to 2047 (0 for negative M)
 9:0           decision: HARQ-ACK codeword index in bits 5:0 with bits 9:6 zero,
               CQI/PCI information bits ``a[9:0]``
@@ -165,8 +165,9 @@ combine's overrun bit. Both are cleared by a finger 0 write to a slot 1 word of 
 the issue of the user's slot 2 combine, by a drop, by a core reset and by a BIST. A slot 2
 combine issued while the slot 1 flag is set gives a result whose overrun bit is the OR of its
 own overrun bit and the slot 1 overrun bit. A slot 2 combine issued while the flag is 0 gives a
-result marked incomplete, which is still decoded from the slot 1 words as they stand. A slot 1
-combine gives no result of its own.
+result marked incomplete, which is still decoded from the slot 1 words as they stand. A user's
+slot 2 combine can be issued while its slot 1 combine is in flight, before the write-back, and
+its result is then marked incomplete. A slot 1 combine gives no result of its own.
 
 Configuration ring
 ------------------
@@ -227,7 +228,8 @@ Each reset must be held low for at least its minimum time, given with what each 
 
 After ``rst_core_n`` is released, the threshold unit writes the start word into all 256 context
 words, one a cycle, and sets all first-decision flags. The ports stay not ready until this
-sweep ends, at least 256 ``clk_core`` cycles after the release. A core reset clears the live
+sweep ends. ``fin_ready`` and ``wgt_ready`` rise together 262 ``clk_core`` cycles after the first
+``clk_core`` edge that samples the release of ``rst_core_n``. A core reset clears the live
 configuration but not the ring, so the host issues ``ring_update`` again, without shifting,
 to restore the users.
 
@@ -251,15 +253,20 @@ BIST
 ----
 
 A rising edge of ``bist_start``, sampled by ``clk_core``, starts the BIST unless a BIST or the
-start-up sweep is running, in which case it is ignored. The BIST discards all work in flight:
-pending and overrun flags, active bits, slot 1 flags, combines in the lanes, the hub, the slice
-buffers and pipelines, the threshold unit and the result FIFO. A March C- test then runs on all
+start-up sweep is running, in which case it is ignored. A rise sampled at the last edge of the
+start-up sweep starts a BIST, and the ports can then be ready for one cycle. A beat or weight
+taken in that cycle is discarded. A rise sampled during a BIST, up to the edge at which
+``bist_done`` rises, is ignored. The BIST discards all work in flight: pending and overrun flags,
+active bits, slot 1 flags, combines in the lanes, the hub, the slice buffers and pipelines, the
+threshold unit and the result FIFO. It leaves the ring and the live configuration alone, and an
+update whose copy falls during a BIST is copied as usual. A March C- test then runs on all
 twelve macros in parallel through their functional pins, with all-zero and all-one words::
 
     up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 
 Each read is compared with the expected word at the bank's capture flops. The start-up sweep
 follows. Then ``bist_done`` rises, and ``bist_fail`` is 1 if any comparison failed.
+``fin_ready`` and ``wgt_ready`` rise one cycle after ``bist_done``.
 ``bist_done`` stays high until the next ``bist_start`` rising edge or core reset. A core reset
 during the BIST ends it.
 
@@ -279,7 +286,10 @@ BIST, including its sweep                  0            0            0          
 =========================================  ===========  ===========  ===========  ===========
 
 A beat, weight or result that was transferred before a core reset or BIST took effect is
-discarded with the rest of the work. A result that was accepted has left the block.
+discarded with the rest of the work. A result that was accepted has left the block. A BIST
+takes effect at the second ``clk_core`` edge after the one that samples the rise of
+``bist_start``. A transfer can still complete at the first of these edges, and none completes
+from the second on.
 
 Requests that meet
 ------------------
