@@ -78,7 +78,8 @@
       "+test=config",
       "+test=bist",
       "+test=noise",
-      "+test=boundary"
+      "+test=boundary",
+      "+test=ring_reset_copy"
     ]
   },
   "spec": "doc/plan.rst",
