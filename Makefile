@@ -505,6 +505,22 @@ check-floorplan: $(BUILD)/7_dplace.def
 check-floorplan-test: $(BUILD)/7_dplace.def
 	DEF=$< openroad -no_init -no_splash -exit scripts/check_floorplan_test.tcl
 
+# live copy loaded from registers of clk_core and from the held ring alone
+# The units around the copy are read as RTL and the others as empty boxes, whose outputs fail the
+# check should the copy ever read one.
+COPY_CHECK := $(BUILD)/copy_enable
+COPY_CHECK_RTL := rtl/hsdpcch.v rtl/hsdpcch_config_live.v rtl/hsdpcch_config_ring.v rtl/hsdpcch_reset_sync.v \
+	rtl/hsdpcch_sync2.v
+COPY_CHECK_READ := read_verilog -DHSDPCCH_NUM_SLICES=$(NUM_SLICES) $(COPY_CHECK_RTL); \
+	read_verilog -lib $(filter-out $(COPY_CHECK_RTL),$(RTL)); hierarchy -top $(DESIGN); proc; flatten; opt_clean
+LIVE_COPY := cfg_enable cfg_offset cfg_mode cfg_type cfg_drop ack_scale cqi_scale
+.PHONY: check-copy-enable
+check-copy-enable: scripts/check_copy_enable.py $(RTL)
+	@mkdir -p $(COPY_CHECK)
+	yosys -q -l $(COPY_CHECK)/yosys.log -p '$(COPY_CHECK_READ); write_json $(COPY_CHECK)/copy.json'
+	python3 scripts/check_copy_enable.py $(COPY_CHECK)/copy.json --top $(DESIGN) --count 1424 \
+		--live $(addprefix u_config_live.,$(LIVE_COPY)) --qualified u_config_ring.ring_bits | tee $(COPY_CHECK)/check.rpt
+
 # sign-off
 # The early run judges the constraints and the placed design, the function run the RTL and its
 # benches, and the full run the routed layout. Each run gets a folder of its own, since a run
@@ -656,6 +672,7 @@ check-drc-extra: gds
 # with the four-slice bench fault, and the project's own checks on the two-slice layout
 ci:
 	$(MAKE) tools-check
+	$(MAKE) check-copy-enable
 	$(MAKE) function
 	$(MAKE) LEVEL=hsdpcch4 function-faults
 	$(MAKE) gds
