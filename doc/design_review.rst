@@ -30,8 +30,9 @@ now carries, and the testbench run or flow stage that covers it. Bench runs are 
        while the host shifts it.
      - high
      - The asserted ring reset is synchronized into clk_core. No copy is made during either
-       reset and for three cycles after both end, and the history register is reloaded from
-       the synchronizer meanwhile. An update in flight at a reset is lost.
+       reset, from the second core edge after its assertion on, nor for three cycles after both
+       end, and the history register is reloaded from the synchronizer meanwhile. An update in
+       flight at a reset is copied whole or lost.
      - ``test=resets``, each reset alone and both, after odd and even update counts, at every
        cycle of a transfer.
    * - DR-3
@@ -128,11 +129,15 @@ now carries, and the testbench run or flow stage that covers it. Bench runs are 
        disable every user, when the cleared toggle or an update in flight reached the core
        before the blocked state did.
      - high
-     - The core blocks copying as soon as the ring reset is asserted. The ring and the toggle
-       are cleared synchronously at the second clk_ring edge after the reset falls.
+     - The hold count, a clk_core register that alone samples the asserted ring reset, blocks
+       copying from the second core edge after the assertion, so the copy is made whole or not
+       at all. The ring and the toggle are cleared synchronously at the second clk_ring edge
+       after the reset falls.
      - ``test=resets``, a ring reset in each core cycle from before the update edge to past
        the copy, with the toggle at 0 and at 1 before the update, and 50 ps either side of a
        core edge. The other users must go on delivering results under their settings.
+       ``test=ring_reset_copy``, a reset in the cycle before the copy edge, with every kind of
+       field changed. ``make check-copy-enable`` on the load logic of the live copy.
    * - DR-15
      - With one overrun mark per user, taken by the user's next result, the mark of
        overwritten slot 2 words could land on an intact HARQ-ACK result and leave the

@@ -160,9 +160,10 @@ The host then raises ``ring_update`` again, without shifting, to restore the use
 alone clears the ring and never changes the live configuration, and the decisions of the
 configured users and all core traffic go on unchanged. The host must then shift the whole ring
 again before its next ``ring_update``, since an update of the cleared ring disables every
-user. The core makes no copy of the ring while either reset is asserted and for three clk_core
-cycles after both have passed their synchronizers. An update whose rising edge falls in either
-reset, or whose copy is not yet made when a reset is asserted, is lost and must be issued
+user. An update whose rising edge falls in either reset is lost, and one in flight when a reset
+is asserted is either copied whole or lost, at the clk_core edges that *HS-DPCCH detector ports
+and registers*, section Resets, gives. The core then makes no copy of the ring until three
+clk_core cycles after both resets have passed their synchronizers. A lost update must be issued
 again.
 
 Configuration ring

@@ -242,10 +242,12 @@ at that third edge or later. The host may shift from the fourth ``clk_ring`` edg
 release on and keeps ``ring_update`` low up to and including that edge, which leaves one edge
 for a late sampling of the release.
 
-An update whose rising edge falls during either reset, or whose copy has not been made when
-either reset is asserted, is lost and must be issued again. The core makes no copy while
-either reset is asserted and for three ``clk_core`` cycles after both have been released
-through their synchronizers.
+An update whose rising edge falls during either reset is lost. An update in flight when a
+reset is asserted is either copied whole or lost. A core reset loses it at once. A ring reset
+lets a copy at the first ``clk_core`` edge after its assertion through, and one at the second
+edge only when the first edge sampled the assertion late. From then on the core makes no copy
+while either reset is asserted and for three ``clk_core`` cycles after both have been released
+through their synchronizers. A lost update must be issued again.
 
 BIST
 ----
@@ -330,7 +332,7 @@ Requests that meet
      - All work in flight is discarded (section BIST). ``bist_start`` during a BIST or a sweep
        is ignored.
    * - ring update and either reset
-     - The update is lost (section Resets).
+     - The update is copied whole or lost (section Resets).
    * - ring reset and the live configuration
      - The live configuration is unchanged (section Resets).
    * - two results of different users, or of different kinds

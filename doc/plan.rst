@@ -359,17 +359,22 @@ toggle synchronizer and the history register (three edges) and the release synch
 16 cycles covers these with margin.
 
 A reset of the ring alone never changes the live configuration. The asserted ``rst_ring_n``
-reaches clk_core asynchronously through its reset synchronizer, and the core blocks copying at
-once. The ring and the toggle have no asynchronous reset. A two-flop copy of ``rst_ring_n`` in
-clk_ring clears them synchronously at the second clk_ring edge after the edge that first samples
-the reset low, and keeps them cleared until the release has passed the same two flops. The core
-keeps copying blocked while either reset is asserted and for three clk_core cycles after both
-have been released through their synchronizers. It loads the history register from the toggle
-synchronizer meanwhile, so the toggle change caused by the clear never triggers a copy. The
-clear comes at most three clk_ring edges after the assertion, or four if the first sampling edge
-resolves late, so a reset of 4 clk_ring cycles (200 ns) lasts until the clear. An update in
-flight at either reset is lost. The host rules that follow are in *HS-DPCCH detector ports and
-registers*, section Resets.
+reaches clk_core asynchronously through its reset synchronizer, whose output only the hold count
+of the live copy samples. The copy's load enable comes from the hold count and the toggle
+registers alone, so a ring reset at a copy edge loads either every live register or none.
+Copying is blocked from the second clk_core edge after the assertion, or from the third when the
+first edge samples it late. The ring and the toggle have no asynchronous reset. A two-flop copy
+of ``rst_ring_n`` in clk_ring clears them synchronously at the second clk_ring edge after the
+edge that first samples the reset low, and keeps them cleared until the release has passed the
+same two flops. The core keeps copying blocked while either reset is asserted and for three
+clk_core cycles after both have been released through their synchronizers. It loads the history
+register from the toggle synchronizer meanwhile, so the toggle change caused by the clear never
+triggers a copy. The clear comes at most three clk_ring edges after the assertion, or four if
+the first sampling edge resolves late, so a reset of 4 clk_ring cycles (200 ns) lasts until the
+clear. It comes at least two clk_ring cycles (100 ns) after the assertion, while the last copy
+that the reset lets through is loaded at most two clk_core cycles (13 ns) after it, so that copy
+reads a ring that is still. The rules for an update in flight at either reset, and for the host,
+are in *HS-DPCCH detector ports and registers*, section Resets.
 
 Modes and scan
 --------------

@@ -29,6 +29,9 @@ module hsdpcch_config_live (
     );
 
     // copy blocked during either reset and three cycles after
+    // The ring reset falls between clock edges, so this count alone samples it and alone blocks
+    // the copy, which then loads every live register or none. A copy at the edge after the
+    // assertion still reads the ring, whose clear comes two clk_ring edges later.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             hold_count <= 2'd3;
@@ -39,7 +42,7 @@ module hsdpcch_config_live (
         end
     end
 
-    assign copy_blocked = (hold_count != 2'd0) || !ring_rst_n;
+    assign copy_blocked = hold_count != 2'd0;
 
     // history follows the synchronizer, also while blocked
     always @(posedge clk or negedge rst_n) begin

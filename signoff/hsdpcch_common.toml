@@ -33,7 +33,7 @@ reason = "the core reset is asserted asynchronously and released through a two-s
 scheme = "reset"
 from = ["rst_ring_n"]
 to = ["u_ring_reset_core_sync.sync_meta", "u_ring_reset_core_sync.sync_out", "u_ring_reset_sync.sync_meta", "u_ring_reset_sync.sync_out", "u_config_ring.reset_meta"]
-reason = "the ring reset is released through a two-stage synchronizer in each domain; the ring's own first stage starts its synchronous clear"
+reason = "the ring reset is released through a two-stage synchronizer in each domain; the ring's own first stage starts its synchronous clear; in clk_core only the live copy's hold count reads the synchronizer's output, which the assertion clears between edges, and the copy is blocked from that count (make check-copy-enable)"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -43,7 +43,14 @@ reason = "the update toggle crosses to clk_core through two stages, and its edge
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_ring.ring_bits"]
-reason = "the host does not shift the ring at the edge that samples an update nor at the two after it, so the ring holds still until the core has copied it, and the copy is enabled by the synchronized update toggle"
+reason = "the host does not shift the ring at the edge that samples an update nor at the two after it, so the ring holds still until the core has copied it, and the copy is enabled by the synchronized update toggle and blocked by the hold count, both registers of clk_core; a ring reset clears the ring two clk_ring edges after it is sampled, after the last copy that it lets through"
+
+# the live copy's load enable reading the ring reset synchronizer, whose torn copy no zero-delay
+# bench shows, must fail the structural check
+[[fault]]
+patch = "tests/faults/copy_enable_ring_reset.patch"
+command = "make check-copy-enable"
+says = "FAIL  check-copy-enable"
 
 # ports and modes that the locked limits leave open
 
