@@ -40,12 +40,19 @@ ff688b5  the scheduler's arbiters read requests       release 1.3 sign-off path 
          flags and the next bank-busy flag; the       launched from ``cfg_drop``, ``wr_addr``
          writer gives its next command                and ``bank_busy``, about 25 gates before
                                                       the pick (``runs/setup_margin.rst``)
+82b1ff4  the live copy's load enable is blocked from  ``test=ring_reset_copy`` and ``make
+         the hold count alone, not from the core-     check-copy-enable`` failed: a ring reset at
+         side ring reset synchronizer's output        the copy edge could load some live
+                                                      registers and not others
+                                                      (``runs/ring_reset_copy.rst``)
 =======  ===========================================  ==========================================
 
-The change keeps every latency: the locked bench measured a lone HARQ-ACK at 26 cycles, a lone
+The scheduler change keeps every latency: the locked bench measured a lone HARQ-ACK at 26 cycles, a lone
 CQI/PCI job at 59 and the clearance of the block at 2,085 cycles after it, and
 ``make prove-scheduler`` proves by induction over the writer and the scheduler that each
 registered request equals the request of the present state for every user that is not dropped.
+The live copy change keeps them too, and the bench passes at both levels
+(``runs/ring_reset_copy.rst``).
 
 Outline
 -------
