@@ -29,7 +29,7 @@ module hsdpcch_config_live (
     );
 
     // copy blocked during either reset and three cycles after
-    // The ring reset falls between clock edges, so this count alone samples it and alone blocks
+    // the ring reset falls between clock edges, so this count alone samples it and alone blocks
     // the copy, which then loads every live register or none. A copy at the edge after the
     // assertion still reads the ring, whose clear comes two clk_ring edges later.
     always @(posedge clk or negedge rst_n) begin
