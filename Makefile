@@ -174,7 +174,8 @@ $(eval $(call layout_stage,9_grt.odb,flow/global_route.tcl,$(PNR_HOOKS)/clock_re
 $(eval $(call layout_stage,10_drt.odb,flow/detail_route.tcl,$(BUILD)/9_grt.odb $(LAYOUT_SDC)))
 
 # routed repair, in passes of repair, incremental routing, extraction and timing (flow/eco.tcl);
-# the pass with the best extracted setup slack at the slow corner becomes 10_eco.odb
+# the pass with the best extracted setup slack at the slow corner becomes 10_eco.odb, and its
+# report and the router's DRC report of its route become 10_eco.rpt and 10_eco_drc.rpt
 ECO_INPUTS := flow/eco.tcl flow/extract.tcl $(BUILD)/10_drt.odb $(BUILD)/10_drt.spef $(LAYOUT_SDC) $(PNR_HOOKS)/eco.tcl \
 	$(LAYOUT_COMMON)
 
@@ -196,6 +197,7 @@ $(BUILD)/10_eco.odb: $(STAMPS)/10_eco.md5
 	test -n "$$best" || { echo "routed repair: no pass was timed"; exit 1; }; \
 	cp $(BUILD)/$$best.odb $@; \
 	cp $(REPORTS)/10_eco_$${best#10_eco_}.rpt $(REPORTS)/10_eco.rpt; \
+	cp $(REPORTS)/$${best}_drc.rpt $(REPORTS)/10_eco_drc.rpt; \
 	echo "routed repair: $$best kept"
 $(eval $(call layout_stage,11_fill.odb,flow/fill.tcl,$(BUILD)/10_eco.odb))
 # metal fill, in two rounds (flow/metal_fill.tcl): the first is timed with its fill as ground,
@@ -297,14 +299,18 @@ $(BUILD)/%_grounded.def: scripts/grounded_fill_def.py $(BUILD)/%.def
 	python3 scripts/grounded_fill_def.py $(BUILD)/$*.def $@
 
 # timing of the final layout, and its timing views, one session a corner
-FINAL_TIMING_INPUTS := flow/final_timing.tcl $(LAYOUT_COMMON) $(BUILD)/11_final.odb $(BUILD)/final.spef $(BUILD)/final_grounded.spef \
-	$(LAYOUT_SDC)
+FINAL_TIMING_INPUTS := flow/final_timing.tcl $(PNR_HOOKS)/wiring.tcl $(LAYOUT_COMMON) $(BUILD)/11_final.odb $(BUILD)/final.spef \
+	$(BUILD)/final_grounded.spef $(LAYOUT_SDC)
 
 $(STAMPS)/11_final_timing.md5: $(FINAL_TIMING_INPUTS) FORCE
 	$(call stamp,$(FINAL_TIMING_INPUTS),$(PNR_VERSION) $(LIB_SLOW) $(LIB_FAST))
 
 $(REPORTS)/11_final_timing.rpt: $(STAMPS)/11_final_timing.md5
 	$(call PNR_RUN,11_final_timing,flow/final_timing.tcl)
+
+# nets with an open in the final wiring, written by the final timing stage
+$(REPORTS)/11_wiring.rpt: $(REPORTS)/11_final_timing.rpt
+	@test -f $@
 
 HANDOFF_INPUTS := flow/handoff.tcl $(PNR_HOOKS)/timing_view.tcl $(LAYOUT_COMMON) $(BUILD)/11_final.odb $(BUILD)/final.spef $(SDC_FUNC) $(SDC_SHIFT) $(SDC_PORTS)
 

@@ -155,9 +155,12 @@ global_route -end_incremental
 puts "eco: $changed cells changed, [dict size $nets] nets rerouted"
 
 detailed_route -output_drc $reports/10_eco_${pass}_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
+set violations [detailed_route_num_drvs]
+puts "router DRC violations: $violations"
 write_db $build/10_eco_$pass.odb
 write_def $build/10_eco_$pass.def
 
 puts $report "gates strengthened on the last setup misses: $strengthened"
 puts $report "cells changed: $changed, nets rerouted: [dict size $nets]"
+puts $report "router DRC violations: $violations"
 close $report

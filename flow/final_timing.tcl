@@ -1,6 +1,10 @@
 source flow/libraries.tcl
 open_routed_stage $build/11_final.odb
 
+# nets with an open, by the router's own trace of the final wiring
+set wiring_report $reports/11_wiring.rpt
+source $::env(PNR_HOOKS)/wiring.tcl
+
 # timing on extracted wires
 read_extracted final
 set report [open $reports/11_final_timing.rpt w]
