@@ -678,5 +678,6 @@ clean:
 	rm -rf $(BUILD)
 
 include scripts/checks_layout.mk
+include scripts/checks_route.mk
 include scripts/setup_diagnosis.mk
 include scripts/spare_trial.mk
