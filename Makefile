@@ -504,7 +504,7 @@ wire-estimate-fit: scripts/wire_estimate_spef.tcl scripts/wire_estimate_fit.py s
 	rm -f $(WIRE_FIT)/doubled_*.spef
 
 # floorplan and scan targets of the placed design
-.PHONY: check-floorplan check-floorplan-test early function function-faults signoff ci
+.PHONY: check-floorplan check-floorplan-test early function function-faults signoff ci ci-block ci-derivative
 check-floorplan: $(BUILD)/7_dplace.def
 	DEF=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl | tee $(REPORTS)/check_floorplan.rpt
 
@@ -658,21 +658,46 @@ chip-fill-demo: $(BUILD)/final.gds scripts/chip_fill_demo.py
 check-drc-extra: gds
 	signoff run signoff/$(LEVEL)_drc.toml --only drc --out $(BUILD)/signoff_drc
 
-# continuous integration: the flow to GDS with the metal fill, the function sign-off of both levels
-# with the four-slice bench fault, and the project's own checks on the two-slice layout
+# continuous integration
+# The two levels run side by side, one make each, since each builds in a folder of its own and
+# two makes of one level would share its stage stamps. The function runs come first and the
+# layouts after them, since the derivative's bench fault is planted in a copy of the project with
+# its build folder, which a layout run beside it would be writing.
+CI_DERIVATIVE_LOG := build/ci_hsdpcch4.log
+
+# $(1) the block's make arguments, $(2) the derivative's; the derivative's output follows the block's
+side_by_side = $(MAKE) $(2) > $(CI_DERIVATIVE_LOG) 2>&1 & derivative=$$!; \
+	$(MAKE) $(1); block=$$?; \
+	wait $$derivative; derivative=$$?; \
+	echo "derivative: make $(2)"; cat $(CI_DERIVATIVE_LOG); \
+	echo "ci: block exit $$block, derivative exit $$derivative"; \
+	test $$block -eq 0 && test $$derivative -eq 0
+
 ci:
 	$(MAKE) tools-check
-	$(MAKE) function
-	$(MAKE) LEVEL=hsdpcch4 function-faults
-	$(MAKE) gds
-	$(MAKE) early
-	$(MAKE) check-floorplan check-floorplan-test
-	$(MAKE) check-reset-x check-reset-x-test check-scan-shift check-scan-shift-test
-	$(MAKE) check-topmetal2 check-topmetal2-test check-utilization check-utilization-test
-	$(MAKE) check-displacement check-displacement-test
-	$(MAKE) metal-fill-test check-fill-frozen-test check-setup-target-test
-	$(MAKE) equiv equiv-test
-	$(MAKE) equiv EQUIV_NETLIST=final
+	@mkdir -p $(dir $(CI_DERIVATIVE_LOG))
+	+$(call side_by_side,LEVEL=hsdpcch function,LEVEL=hsdpcch4 function-faults)
+	+$(call side_by_side,ci-block,ci-derivative)
+
+# the block to GDS with the metal fill, and the derivative through the final timing, each with its
+# early run and the gates of the routed layout; the GDS merge, the early run and the extractions of
+# the final layout take a job each
+CI_LAYOUT := $(MAKE) -j 3 -k --output-sync=target
+CI_GATES := early check-router-drc check-unrouted check-final-slack
+
+ci-block:
+	+$(CI_LAYOUT) LEVEL=hsdpcch gds $(CI_GATES)
+	$(MAKE) LEVEL=hsdpcch check-router-drc-test check-unrouted-test check-final-slack-test
+	$(MAKE) LEVEL=hsdpcch check-floorplan check-floorplan-test
+	$(MAKE) LEVEL=hsdpcch check-reset-x check-reset-x-test check-scan-shift check-scan-shift-test
+	$(MAKE) LEVEL=hsdpcch check-topmetal2 check-topmetal2-test check-utilization check-utilization-test
+	$(MAKE) LEVEL=hsdpcch check-displacement check-displacement-test
+	$(MAKE) LEVEL=hsdpcch metal-fill-test check-fill-frozen-test check-setup-target-test
+	$(MAKE) LEVEL=hsdpcch equiv equiv-test
+	$(MAKE) LEVEL=hsdpcch equiv EQUIV_NETLIST=final
+
+ci-derivative:
+	+$(CI_LAYOUT) LEVEL=hsdpcch4 $(CI_GATES)
 
 clean:
 	rm -rf $(BUILD)
