@@ -174,7 +174,8 @@ $(eval $(call layout_stage,9_grt.odb,flow/global_route.tcl,$(PNR_HOOKS)/clock_re
 $(eval $(call layout_stage,10_drt.odb,flow/detail_route.tcl,$(BUILD)/9_grt.odb $(LAYOUT_SDC)))
 
 # routed repair, in passes of repair, incremental routing, extraction and timing (flow/eco.tcl);
-# the pass with the best extracted setup slack at the slow corner becomes 10_eco.odb
+# the pass with the best extracted setup slack at the slow corner becomes 10_eco.odb, and its
+# report and the router's DRC report of its route become 10_eco.rpt and 10_eco_drc.rpt
 ECO_INPUTS := flow/eco.tcl flow/extract.tcl $(BUILD)/10_drt.odb $(BUILD)/10_drt.spef $(LAYOUT_SDC) $(PNR_HOOKS)/eco.tcl \
 	$(LAYOUT_COMMON)
 
@@ -196,6 +197,7 @@ $(BUILD)/10_eco.odb: $(STAMPS)/10_eco.md5
 	test -n "$$best" || { echo "routed repair: no pass was timed"; exit 1; }; \
 	cp $(BUILD)/$$best.odb $@; \
 	cp $(REPORTS)/10_eco_$${best#10_eco_}.rpt $(REPORTS)/10_eco.rpt; \
+	cp $(REPORTS)/$${best}_drc.rpt $(REPORTS)/10_eco_drc.rpt; \
 	echo "routed repair: $$best kept"
 $(eval $(call layout_stage,11_fill.odb,flow/fill.tcl,$(BUILD)/10_eco.odb))
 # metal fill, in two rounds (flow/metal_fill.tcl): the first is timed with its fill as ground,
@@ -297,14 +299,18 @@ $(BUILD)/%_grounded.def: scripts/grounded_fill_def.py $(BUILD)/%.def
 	python3 scripts/grounded_fill_def.py $(BUILD)/$*.def $@
 
 # timing of the final layout, and its timing views, one session a corner
-FINAL_TIMING_INPUTS := flow/final_timing.tcl $(LAYOUT_COMMON) $(BUILD)/11_final.odb $(BUILD)/final.spef $(BUILD)/final_grounded.spef \
-	$(LAYOUT_SDC)
+FINAL_TIMING_INPUTS := flow/final_timing.tcl $(PNR_HOOKS)/wiring.tcl $(LAYOUT_COMMON) $(BUILD)/11_final.odb $(BUILD)/final.spef \
+	$(BUILD)/final_grounded.spef $(LAYOUT_SDC)
 
 $(STAMPS)/11_final_timing.md5: $(FINAL_TIMING_INPUTS) FORCE
 	$(call stamp,$(FINAL_TIMING_INPUTS),$(PNR_VERSION) $(LIB_SLOW) $(LIB_FAST))
 
 $(REPORTS)/11_final_timing.rpt: $(STAMPS)/11_final_timing.md5
 	$(call PNR_RUN,11_final_timing,flow/final_timing.tcl)
+
+# nets with an open in the final wiring, written by the final timing stage
+$(REPORTS)/11_wiring.rpt: $(REPORTS)/11_final_timing.rpt
+	@test -f $@
 
 HANDOFF_INPUTS := flow/handoff.tcl $(PNR_HOOKS)/timing_view.tcl $(LAYOUT_COMMON) $(BUILD)/11_final.odb $(BUILD)/final.spef $(SDC_FUNC) $(SDC_SHIFT) $(SDC_PORTS)
 
@@ -498,7 +504,7 @@ wire-estimate-fit: scripts/wire_estimate_spef.tcl scripts/wire_estimate_fit.py s
 	rm -f $(WIRE_FIT)/doubled_*.spef
 
 # floorplan and scan targets of the placed design
-.PHONY: check-floorplan check-floorplan-test early function function-faults signoff ci
+.PHONY: check-floorplan check-floorplan-test early function function-faults signoff ci ci-block ci-derivative
 check-floorplan: $(BUILD)/7_dplace.def
 	DEF=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl | tee $(REPORTS)/check_floorplan.rpt
 
@@ -668,26 +674,52 @@ chip-fill-demo: $(BUILD)/final.gds scripts/chip_fill_demo.py
 check-drc-extra: gds
 	signoff run signoff/$(LEVEL)_drc.toml --only drc --out $(BUILD)/signoff_drc
 
-# continuous integration: the flow to GDS with the metal fill, the function sign-off of both levels
-# with the four-slice bench fault, and the project's own checks on the two-slice layout
+# continuous integration
+# The two levels run side by side, one make each, since each builds in a folder of its own and
+# two makes of one level would share its stage stamps. The function runs come first and the
+# layouts after them, since the derivative's bench fault is planted in a copy of the project with
+# its build folder, which a layout run beside it would be writing.
+CI_DERIVATIVE_LOG := build/ci_hsdpcch4.log
+
+# $(1) the block's make arguments, $(2) the derivative's; the derivative's output follows the block's
+side_by_side = $(MAKE) $(2) > $(CI_DERIVATIVE_LOG) 2>&1 & derivative=$$!; \
+	$(MAKE) $(1); block=$$?; \
+	wait $$derivative; derivative=$$?; \
+	echo "derivative: make $(2)"; cat $(CI_DERIVATIVE_LOG); \
+	echo "ci: block exit $$block, derivative exit $$derivative"; \
+	test $$block -eq 0 && test $$derivative -eq 0
+
 ci:
 	$(MAKE) tools-check
 	$(MAKE) check-copy-enable
-	$(MAKE) function
-	$(MAKE) LEVEL=hsdpcch4 function-faults
-	$(MAKE) gds
-	$(MAKE) early
-	$(MAKE) check-floorplan check-floorplan-test
-	$(MAKE) check-reset-x check-reset-x-test check-scan-shift check-scan-shift-test
-	$(MAKE) check-topmetal2 check-topmetal2-test check-utilization check-utilization-test
-	$(MAKE) check-displacement check-displacement-test
-	$(MAKE) metal-fill-test check-fill-frozen-test check-setup-target-test
-	$(MAKE) equiv equiv-test
-	$(MAKE) equiv EQUIV_NETLIST=final
+	@mkdir -p $(dir $(CI_DERIVATIVE_LOG))
+	+$(call side_by_side,LEVEL=hsdpcch function,LEVEL=hsdpcch4 function-faults)
+	+$(call side_by_side,ci-block,ci-derivative)
+
+# the block to GDS with the metal fill, and the derivative through the final timing, each with its
+# early run and the gates of the routed layout; the GDS merge, the early run and the extractions of
+# the final layout take a job each
+CI_LAYOUT := $(MAKE) -j 3 -k --output-sync=target
+CI_GATES := early check-router-drc check-unrouted check-final-slack
+
+ci-block:
+	+$(CI_LAYOUT) LEVEL=hsdpcch gds $(CI_GATES)
+	$(MAKE) LEVEL=hsdpcch check-router-drc-test check-unrouted-test check-final-slack-test
+	$(MAKE) LEVEL=hsdpcch check-floorplan check-floorplan-test
+	$(MAKE) LEVEL=hsdpcch check-reset-x check-reset-x-test check-scan-shift check-scan-shift-test
+	$(MAKE) LEVEL=hsdpcch check-topmetal2 check-topmetal2-test check-utilization check-utilization-test
+	$(MAKE) LEVEL=hsdpcch check-displacement check-displacement-test
+	$(MAKE) LEVEL=hsdpcch metal-fill-test check-fill-frozen-test check-setup-target-test
+	$(MAKE) LEVEL=hsdpcch equiv equiv-test
+	$(MAKE) LEVEL=hsdpcch equiv EQUIV_NETLIST=final
+
+ci-derivative:
+	+$(CI_LAYOUT) LEVEL=hsdpcch4 $(CI_GATES)
 
 clean:
 	rm -rf $(BUILD)
 
 include scripts/checks_layout.mk
+include scripts/checks_route.mk
 include scripts/setup_diagnosis.mk
 include scripts/spare_trial.mk
