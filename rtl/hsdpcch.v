@@ -115,6 +115,7 @@ module hsdpcch #(
     wire [1:0]    hub_mode;
     wire          hub_overrun;
     wire          hub_incomplete;
+    wire          hub_renewed;
     wire          act_valid;
     wire [6:0]    act_user;
 
@@ -137,6 +138,7 @@ module hsdpcch #(
     wire                    ctx_req_valid;
     wire [3:0]              ctx_req_index;
     wire [7:0]              ctx_req_addr;
+    wire                    ctx_req_renewed;
 
     // slice results
     wire [NUM_SLICES-1:0]    slice_res_valid;
@@ -318,6 +320,7 @@ module hsdpcch #(
         .hub_mode           (hub_mode),
         .hub_overrun        (hub_overrun),
         .hub_incomplete     (hub_incomplete),
+        .hub_renewed        (hub_renewed),
         .act_valid          (act_valid),
         .act_user           (act_user)
     );
@@ -405,6 +408,7 @@ module hsdpcch #(
         .hub_mode        (hub_mode),
         .hub_overrun     (hub_overrun),
         .hub_incomplete  (hub_incomplete),
+        .hub_renewed     (hub_renewed),
         .lane_soft       (lane_soft),
         .lane_soft_slot1 (lane_soft_slot1),
         .credit_take     (credit_take),
@@ -421,7 +425,8 @@ module hsdpcch #(
         .slice_buf_free  (buf_free & ~ctx_hold),
         .ctx_req_valid   (ctx_req_valid),
         .ctx_req_index   (ctx_req_index),
-        .ctx_req_addr    (ctx_req_addr)
+        .ctx_req_addr    (ctx_req_addr),
+        .ctx_req_renewed (ctx_req_renewed)
     );
 
     // decoder slices
@@ -469,6 +474,7 @@ module hsdpcch #(
         .ctx_req_valid        (ctx_req_valid),
         .ctx_req_index        (ctx_req_index),
         .ctx_req_addr         (ctx_req_addr),
+        .ctx_req_renewed      (ctx_req_renewed),
         .ctx_hold             (ctx_hold),
         .slice_res_valid      (slice_res_valid),
         .slice_res_buf        (slice_res_buf),

@@ -34,6 +34,7 @@ module hsdpcch_combine_scheduler (
     output wire [1:0]   hub_mode,
     output wire         hub_overrun,
     output wire         hub_incomplete,
+    output wire         hub_renewed,
     output reg          act_valid,
     output reg  [6:0]   act_user
 );
@@ -480,5 +481,35 @@ module hsdpcch_combine_scheduler (
             act_user  <= ev_user;
         end
     end
+
+    // activations of a job's user after its issue
+    // A job in flight at its user's activation belongs to the previous terminal. The mark goes
+    // with it to the threshold unit, whose context write then leaves the first-decision flag set.
+    wire pick_activated;
+    wire job_activated;
+    wire mid_activated;
+    wire late_activated;
+    reg  job_renewed;
+    reg  mid_renewed;
+    reg  late_renewed;
+
+    assign pick_activated = act_valid & (act_user == pick_user);
+    assign job_activated  = act_valid & (act_user == job_user);
+    assign mid_activated  = act_valid & (act_user == mid_user);
+    assign late_activated = act_valid & (act_user == late_user);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            job_renewed  <= 1'b0;
+            mid_renewed  <= 1'b0;
+            late_renewed <= 1'b0;
+        end else begin
+            job_renewed  <= weight_read ? pick_activated : (job_renewed | job_activated);
+            mid_renewed  <= any_stage[4] ? (job_renewed | job_activated) : (mid_renewed | mid_activated);
+            late_renewed <= any_stage[8] ? (mid_renewed | mid_activated) : (late_renewed | late_activated);
+        end
+    end
+
+    assign hub_renewed = late_renewed | late_activated;
 
 endmodule

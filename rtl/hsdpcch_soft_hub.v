@@ -10,6 +10,7 @@ module hsdpcch_soft_hub #(
     input  wire [1:0]                hub_mode,
     input  wire                      hub_overrun,
     input  wire                      hub_incomplete,
+    input  wire                      hub_renewed,
     input  wire [99:0]               lane_soft,
     input  wire [99:0]               lane_soft_slot1,
     input  wire                      credit_take,
@@ -25,7 +26,8 @@ module hsdpcch_soft_hub #(
     input  wire [2*NUM_SLICES-1:0]   slice_buf_free,
     output reg                       ctx_req_valid,
     output reg  [3:0]                ctx_req_index,
-    output reg  [7:0]                ctx_req_addr
+    output reg  [7:0]                ctx_req_addr,
+    output reg                       ctx_req_renewed
 );
 
     reg  [2*NUM_SLICES-1:0] loading;
@@ -153,6 +155,14 @@ module hsdpcch_soft_hub #(
             load_soft[199:100] <= lane_soft;
             ctx_req_index   <= {choice_slice[2:0], choice_buf};
             ctx_req_addr    <= {hub_kind, hub_user};
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ctx_req_renewed <= 1'b0;
+        end else if (hub_valid) begin
+            ctx_req_renewed <= hub_renewed;
         end
     end
 

@@ -10,6 +10,7 @@ module hsdpcch_threshold_unit #(
     input  wire                       ctx_req_valid,
     input  wire [3:0]                 ctx_req_index,
     input  wire [7:0]                 ctx_req_addr,
+    input  wire                       ctx_req_renewed,
     output wire [2*NUM_SLICES-1:0]    ctx_hold,
     input  wire [NUM_SLICES-1:0]      slice_res_valid,
     input  wire [NUM_SLICES-1:0]      slice_res_buf,
@@ -53,6 +54,8 @@ module hsdpcch_threshold_unit #(
     reg  [1:0]           ctx_state [0:NUM_BUFS-1];
     reg  [NUM_BUFS-1:0]  ctx_older [0:NUM_BUFS-1];
     reg  [NUM_BUFS-1:0]  ctx_behind;
+    wire [NUM_BUFS-1:0]  ctx_renewed_now;
+    wire                 request_activated;
 
     // first-decision flags
     reg  [255:0]         first_flag;
@@ -336,6 +339,7 @@ module hsdpcch_threshold_unit #(
             wire bypass;
             wire returned;
             wire issued;
+            reg  renewed;
 
             assign request  = ctx_req_valid && (ctx_req_index == b);
             assign taken    = grant_any && (take_index == b);
@@ -381,8 +385,23 @@ module hsdpcch_threshold_unit #(
             end
 
             assign ctx_hold[b] = ctx_state[b] != STATE_EMPTY;
+
+            // activation of the job's user while it waits in its slice
+            assign ctx_renewed_now[b] = renewed | (act_valid && (act_user == ctx_addr[b][6:0]));
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    renewed <= 1'b0;
+                end else if (request) begin
+                    renewed <= ctx_req_renewed | request_activated;
+                end else begin
+                    renewed <= ctx_renewed_now[b];
+                end
+            end
         end
     endgenerate
+
+    assign request_activated = act_valid && (act_user == ctx_req_addr[6:0]);
 
     // first-decision flags
     always @(posedge clk or negedge rst_n) begin
@@ -391,7 +410,7 @@ module hsdpcch_threshold_unit #(
         end else if (start_sweep) begin
             first_flag <= {256{1'b1}};
         end else begin
-            // a decision whose user was activated again after its flag read leaves the flag set
+            // a decision whose user was activated after its issue leaves the flag set
             if (update_valid && !update_renewed) begin
                 first_flag[update_addr] <= 1'b0;
             end
@@ -437,7 +456,7 @@ module hsdpcch_threshold_unit #(
             input_noise      <= ctx_word[take_index][31:16];
             input_threshold  <= ctx_word[take_index][15:0];
             input_first      <= first_flag[{take_kind, take_user}];
-            input_renewed    <= act_valid && (act_user == take_user);
+            input_renewed    <= ctx_renewed_now[take_index];
         end
     end
 

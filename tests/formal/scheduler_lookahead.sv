@@ -107,6 +107,7 @@ module scheduler_lookahead (
         .hub_mode           (),
         .hub_overrun        (),
         .hub_incomplete     (),
+        .hub_renewed        (),
         .act_valid          (),
         .act_user           ()
     );
