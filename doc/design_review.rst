@@ -155,17 +155,20 @@ now carries, and the testbench run or flow stage that covers it. Bench runs are 
        flag and the context write five cycles later is cleared by that write, so the new
        terminal's first decision uses the stored threshold.
      - low
-     - Each decision in flight in the threshold unit carries a mark that its user was
-       activated in the cycle of its take or in the four cycles after it. The context write
-       of a marked decision leaves the flag set, so only a write that no activation followed
-       clears it.
+     - Each job carries a mark that its user was activated after its issue, from the
+       scheduler through the hub and its slice buffer to the context write. The context write
+       of a marked job leaves the flag set, so only the write of a job issued after the latest
+       activation clears it.
      - ``test=noise``, user 14 dropped and activated again while its previous HARQ-ACK or
        CQI/PCI result waits in a slice behind a full result queue. Ten shifts between the
        release of ``res_ready`` and the position 0 beat put the activation two cycles before
        the take, in each of the five cycles from the take to the write, and after the write.
        From the take on, the new terminal's first decisions must not be DTX, and user 15's
        result, waiting beside it, must not keep the flag. The unit without the mark fails at
-       the five shifts of the window for both kinds.
+       the five shifts of the window for both kinds. ``test=reassigned``, user 30 disabled and
+       enabled by two updates while its HARQ-ACK or CQI/PCI job waits in a slice, its position 0
+       beat four cycles before the release, so that the held job is taken after the
+       activation. The new terminal's first decision must not be DTX.
    * - DR-18
      - Two slices. The weight word of a slot 2 combine still waiting in the scheduler can be
        replaced by the next sub-frame's slot 0 weights. With two slices the last combine of a

@@ -315,11 +315,10 @@ Requests that meet
    * - activation and a job of the same user in flight
      - An activation acts in the cycle after its beat's bank write executes. The threshold
        unit reads a context's flag in the cycle in which it takes a job's result from the slice
-       (cycle G), and the job's context write clears the flag at the end of cycle G+5. The
-       decision is first if an activation came after the previous take of the context and
-       before cycle G. An activation in cycle G or later leaves the flag set for the next job
-       of the context. One in cycles G to G+4 is carried with the job, whose write then leaves
-       the flag set, and one in cycle G+5 sets the flag as the write clears it.
+       (cycle G), and the job's context write clears the flag at the end of cycle G+5 unless
+       the job's user was activated after the job was issued. The decision is first if an
+       activation came after the issue of the context's previous job and before cycle G. An
+       activation in cycle G or later leaves the flag set for the next job of the context.
    * - context read and decision write
      - The write goes first and the read waits for a free cycle. A decision write to a context
        also updates every waiting job's copy of it, so a later job of the same user and kind

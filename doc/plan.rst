@@ -179,9 +179,10 @@ and the activation of a user sets the flags of both its contexts. While the flag
 DTX decision uses the start threshold (``T_use = 0``) and not the stored T, which may still
 belong to a previous user of the same index, and N' takes the noise sample alone. The unit
 reads the flag when it takes the job's result from the slice, and the job's context write
-clears it five cycles later. A decision in flight whose user is activated in the cycle of the
-take or in any of the four cycles after it is marked, and its context write then leaves the
-flag set, so the new user's first decision still uses the start threshold.
+clears it five cycles later. A job whose user is activated after its issue belongs to the
+previous user and carries a mark from its issue to its context write. That write leaves the flag
+set, so the new user's first decision uses the start threshold whether the job is taken before
+or after the activation.
 
 Pipeline and latency
 --------------------

@@ -40,12 +40,20 @@ ff688b5  the scheduler's arbiters read requests       release 1.3 sign-off path 
          flags and the next bank-busy flag; the       launched from ``cfg_drop``, ``wr_addr``
          writer gives its next command                and ``bank_busy``, about 25 gates before
                                                       the pick (``runs/setup_margin.rst``)
+1352676  a job issued before its user's activation    ``test=reassigned``: the write of a job
+         never clears the first-decision flag: the    held in a slice and taken after its user's
+         mark goes with the job from the scheduler    activation cleared the flag, and the new
+         through the hub and its slice buffer         terminal's first HARQ-ACK and CQI/PCI
+                                                      decisions were DTX against the old
+                                                      terminal's threshold
 =======  ===========================================  ==========================================
 
-The change keeps every latency: the locked bench measured a lone HARQ-ACK at 26 cycles, a lone
+The scheduler change keeps every latency: the locked bench measured a lone HARQ-ACK at 26 cycles, a lone
 CQI/PCI job at 59 and the clearance of the block at 2,085 cycles after it, and
 ``make prove-scheduler`` proves by induction over the writer and the scheduler that each
 registered request equals the request of the present state for every user that is not dropped.
+The first-decision change keeps them too, with the same clearance of 2,085 cycles, and the proof
+still passes on the scheduler with its three mark registers.
 
 Outline
 -------
