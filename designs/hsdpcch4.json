@@ -79,7 +79,8 @@
       "+test=bist",
       "+test=noise",
       "+test=boundary",
-      "+test=ring_reset_copy"
+      "+test=ring_reset_copy",
+      "+test=reassigned"
     ],
     "defines": {
       "HSDPCCH_NUM_SLICES": "4"

@@ -45,6 +45,12 @@ ff688b5  the scheduler's arbiters read requests       release 1.3 sign-off path 
          side ring reset synchronizer's output        the copy edge could load some live
                                                       registers and not others
                                                       (``runs/ring_reset_copy.rst``)
+1352676  a job issued before its user's activation    ``test=reassigned``: the write of a job
+         never clears the first-decision flag: the    held in a slice and taken after its user's
+         mark goes with the job from the scheduler    activation cleared the flag, and the new
+         through the hub and its slice buffer         terminal's first HARQ-ACK and CQI/PCI
+                                                      decisions were DTX against the old
+                                                      terminal's threshold
 =======  ===========================================  ==========================================
 
 The scheduler change keeps every latency: the locked bench measured a lone HARQ-ACK at 26 cycles, a lone
@@ -53,6 +59,8 @@ CQI/PCI job at 59 and the clearance of the block at 2,085 cycles after it, and
 registered request equals the request of the present state for every user that is not dropped.
 The live copy change keeps them too, and the bench passes at both levels
 (``runs/ring_reset_copy.rst``).
+The first-decision change keeps them too, with the same clearance of 2,085 cycles, and the proof
+still passes on the scheduler with its three mark registers.
 
 Outline
 -------
