@@ -757,7 +757,7 @@ not relaxed for it.
 The combine scheduler's arbiters read registered requests. Posts reach the pick in the cycle
 they are made, so the requests of the next cycle are computed from the finger writer's next
 command, the next pending flags and the next active bits, with the banks busy in the next cycle
-exactly when ``sym_read_next`` or ``sym_writeback_next`` is set now. ``cfg_drop``, a register
+exactly when ``sym_read_next`` or ``writeback_slot_next`` is set now. ``cfg_drop``, a register
 of the live copy, masks the registered requests at their output. No latency changes. The live
 copy's ``cfg_drop``, ``cfg_mode`` and ``cfg_type`` registers are read by the scheduler alone and
 loaded from the ring on paths with over 2 ns to spare, so placement moves each to the centroid of

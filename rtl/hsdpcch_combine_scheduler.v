@@ -54,6 +54,7 @@ module hsdpcch_combine_scheduler (
     reg  [127:0] overrun2;
     reg  [127:0] slot1_flag;
     reg  [127:0] slot1_overrun;
+    reg  [127:0] slot1_refill;
     reg  [127:0] priority_mask;
     reg  [127:0] request_any;
     reg  [127:0] request_one;
@@ -71,18 +72,22 @@ module hsdpcch_combine_scheduler (
     reg  [1:0]   job_mode;
     reg          job_overrun;
     reg          job_incomplete;
+    reg          job_written;
+    reg          job_refill;
 
     reg  [6:0]   mid_user;
     reg  [1:0]   mid_kind;
     reg  [1:0]   mid_mode;
     reg          mid_overrun;
     reg          mid_incomplete;
+    reg          mid_refill;
 
     reg  [6:0]   late_user;
     reg  [1:0]   late_kind;
     reg  [1:0]   late_mode;
     reg          late_overrun;
     reg          late_incomplete;
+    reg          late_refill;
 
     assign any_stage = ack_stage | slot1_stage | cqi_stage;
 
@@ -250,15 +255,21 @@ module hsdpcch_combine_scheduler (
     end
 
     // symbol bank commands
+    // A cancelled write-back still takes its cycle of the bank port, so that bank_busy and the
+    // next cycle's requests do not depend on the cancel.
+    wire writeback_slot_next;
+    wire writeback_cancel;
+
     assign sym_read_next = weight_read | cqi_stage[1];
-    assign sym_writeback_next = slot1_stage[8];
+    assign writeback_slot_next = slot1_stage[8];
+    assign sym_writeback_next = writeback_slot_next & ~writeback_cancel;
     assign sym_addr_next = weight_read ? {pick_user, pick_slot != SLOT_ACK} : (cqi_stage[1] ? {pick_user, 1'b0} : {mid_user, 1'b1});
 
     always @(posedge clk) begin
         if (!rst_n || flush) begin
             bank_busy <= 1'b0;
         end else begin
-            bank_busy <= sym_read_next | sym_writeback_next;
+            bank_busy <= sym_read_next | writeback_slot_next;
         end
     end
 
@@ -270,6 +281,7 @@ module hsdpcch_combine_scheduler (
     wire         pick_overrun;
     wire         pick_slot1_flag;
     wire         pick_slot1_overrun;
+    wire         pick_refill;
 
     assign pick_onehot = 128'd1 << pick_user;
     assign issued_user = pick_onehot & {128{weight_read}};
@@ -277,6 +289,7 @@ module hsdpcch_combine_scheduler (
     assign pick_type = cfg_type[2*pick_user +: 2];
     assign pick_slot1_flag = slot1_flag[pick_user];
     assign pick_slot1_overrun = slot1_overrun[pick_user];
+    assign pick_refill = slot1_refill[pick_user];
     assign pick_overrun = (pick_slot == SLOT_ACK) ? overrun0[pick_user] : ((pick_slot == SLOT_ONE) ? overrun1[pick_user] : overrun2[pick_user]);
 
     always @(posedge clk or negedge rst_n) begin
@@ -301,6 +314,47 @@ module hsdpcch_combine_scheduler (
         end
     end
 
+    // writes after the issue
+    // A write in the cycle after the pick reaches the banks before the read, so it marks the job
+    // as a write while pending does. A finger 0 write to the user's slot 1 words from the slot 1
+    // post up to the write-back cancels the write-back, which would overwrite its sample.
+    wire event_refill;
+    wire pick_event;
+    wire job_event;
+    wire mid_event;
+    wire pick_word;
+
+    assign event_refill = ev_valid & ev_slot[0] & (ev_finger == 2'd0);
+    assign pick_event = ev_user == pick_user;
+    assign job_event = ev_user == job_user;
+    assign mid_event = ev_user == mid_user;
+    assign pick_word = (pick_slot == SLOT_ACK) ? ~ev_slot[0] :
+                       ((pick_slot == SLOT_ONE) ? ev_slot[0] : (~ev_slot[0] | (ev_finger == 2'd0)));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            job_written <= 1'b0;
+            job_refill  <= 1'b0;
+        end else if (weight_read) begin
+            job_written <= ev_valid & pick_event & pick_word;
+            job_refill  <= pick_refill | (event_refill & pick_event);
+        end else begin
+            job_refill  <= job_refill | (event_refill & job_event);
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mid_refill <= 1'b0;
+        end else if (any_stage[4]) begin
+            mid_refill <= job_refill | (event_refill & job_event);
+        end else begin
+            mid_refill <= mid_refill | (event_refill & mid_event);
+        end
+    end
+
+    assign writeback_cancel = mid_refill | (event_refill & mid_event);
+
     // the next job can be picked four cycles later, so attributes move on twice
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -313,7 +367,7 @@ module hsdpcch_combine_scheduler (
             mid_user       <= job_user;
             mid_kind       <= job_kind;
             mid_mode       <= job_mode;
-            mid_overrun    <= job_overrun;
+            mid_overrun    <= job_overrun | job_written;
             mid_incomplete <= job_incomplete;
         end
     end
@@ -325,12 +379,14 @@ module hsdpcch_combine_scheduler (
             late_mode       <= 2'd0;
             late_overrun    <= 1'b0;
             late_incomplete <= 1'b0;
+            late_refill     <= 1'b0;
         end else if (any_stage[8]) begin
             late_user       <= mid_user;
             late_kind       <= mid_kind;
             late_mode       <= mid_mode;
             late_overrun    <= mid_overrun;
             late_incomplete <= mid_incomplete;
+            late_refill     <= writeback_cancel;
         end
     end
 
@@ -388,11 +444,23 @@ module hsdpcch_combine_scheduler (
         end
     end
 
-    // slot 1 flags, set by the write-back in stage 9
+    // finger 0 writes to the slot 1 words of a pending slot 1 combine; the pending flag clears at
+    // the issue, and the bit one cycle later, after the job has read it
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot1_refill <= 128'd0;
+        end else if (flush) begin
+            slot1_refill <= 128'd0;
+        end else begin
+            slot1_refill <= (slot1_refill | finger0_odd) & pending1;
+        end
+    end
+
+    // slot 1 flags, set by the write-back in stage 9 unless it was cancelled
     wire [127:0] writeback_user;
     wire [127:0] slot1_clear;
 
-    assign writeback_user = slot1_stage[9] ? (128'd1 << late_user) : 128'd0;
+    assign writeback_user = (slot1_stage[9] & ~late_refill) ? (128'd1 << late_user) : 128'd0;
     assign slot1_clear = finger0_odd | issued2 | cfg_drop;
 
     always @(posedge clk or negedge rst_n) begin
@@ -434,7 +502,7 @@ module hsdpcch_combine_scheduler (
 
     // next cycle's requests
     // The writer gives its next command, and bank_busy is set in the next cycle exactly when
-    // sym_read_next or sym_writeback_next is set now, so the posts of the next cycle are known
+    // sym_read_next or writeback_slot_next is set now, so the posts of the next cycle are known
     // a cycle ahead. Each register then equals the request that the same cycle's pending flags
     // and posts give, for every user that is not dropped (make prove-scheduler).
     wire         next_event_valid;
@@ -443,7 +511,7 @@ module hsdpcch_combine_scheduler (
     wire [127:0] next_post1;
     wire [127:0] next_post2;
 
-    assign next_event_valid = ev_next_valid & ~(sym_read_next | sym_writeback_next);
+    assign next_event_valid = ev_next_valid & ~(sym_read_next | writeback_slot_next);
     assign next_post_user = (next_event_valid ? (128'd1 << ev_next_user) : 128'd0) & active_next & {128{ev_next_post}};
     assign next_post0 = next_post_user & {128{ev_next_slot == SLOT_ACK}};
     assign next_post1 = next_post_user & {128{ev_next_slot == SLOT_ONE}};
