@@ -142,11 +142,11 @@ The design keeps a pending flag for each user and slot (384 flags), and beside e
 overrun bit. The pending flag is set when the request is posted and cleared when the combine is
 issued or the user is dropped. The overrun bit is read when the combine is issued and goes
 with that job to its result, so the mark lands on the result of the combine whose words were
-overwritten. A write, from a finger beat or from the weight queue, sets the overrun bit of every
-waiting combine that reads the word:
+overwritten. A write, from a finger beat or from the weight queue, marks every waiting combine
+that reads the word:
 
 =================================  =================  ====================================
-Write                              Word               Pending combines marked
+Write                              Word               Waiting combines marked
 =================================  =================  ====================================
 finger write, any finger           {user, 0}          slots 0 and 2
 finger write, finger 1, 2 or 3     {user, 1}          slot 1
@@ -155,9 +155,10 @@ weight write                       {user, 0}          slots 0 and 2
 weight write                       {user, 1}          slot 1
 =================================  =================  ====================================
 
-The slot 2 combine reads field 0 of the slot 1 words, hence the third row. A write is judged
-against the pending flags as they stand in the cycle in which it writes its bank. A request
-posted for a slot whose combine is still pending leaves one job, marked as overrun.
+The slot 2 combine reads field 0 of the slot 1 words, hence the third row. A write is judged in
+the cycle in which it writes its bank, and a combine waits from its post until it reads the
+banks (section Requests that meet). A request posted for a slot whose combine is still pending
+leaves one job, marked as overrun.
 
 Each user also has a slot 1 flag and a slot 1 overrun bit. When the write-back of the user's
 slot 1 combine is written to the banks, the flag is set and the overrun bit takes that
@@ -293,21 +294,25 @@ Requests that meet
    * - finger write and combine read, one bank, one cycle
      - The read goes first and the write waits. If the writer's queue fills, ``fin_ready``
        falls.
-   * - finger write to a word that a combine reads
-     - A write in a cycle in which the combine is pending marks it overrun. A write that
-       executes in the cycle after the issue, before the read, is included in the combine
-       without a mark. A write after the read is not seen.
+   * - finger or weight write to a word that a combine reads
+     - The combine is issued at the edge that registers its pick, reads the weight bank at the
+       next edge and the symbol banks at the edge after. A write that executes while the
+       combine is pending, or at the edge after the issue, is included in the combine and marks
+       it overrun. A later write is not seen. A weight word accepted up to two edges after the
+       posting beat, or later while that beat waits for its bank, can reach the weight bank
+       before the beat reaches its own, and is then included without a mark. A word accepted
+       in the window of section Weights never meets its own slot's pending combine.
    * - slot 1 write-back and finger writes
      - The write-back goes first in its cycle and the finger write waits. Writes to one word
        apply in the order they reach the bank. The write-back changes field 0 only. A finger 0
        write to the word after it replaces that bank's soft value and clears the slot 1 flag.
+       A finger 0 write to a slot 1 word of the user between the post of its slot 1 combine
+       and the write-back cancels the write-back. Every bank then keeps field 0 as written, the
+       slot 1 flag stays clear, and the cancelled write-back still takes its cycle of the banks.
    * - two finger writes to one word
      - Applied in the order accepted. Different fingers use different fields.
    * - weight write and weight read
      - The read goes first and sees the old word. The write follows in the next free cycle.
-   * - weight write and a pending combine
-     - The combine's result is marked overrun (section Result flags). A write in the window of
-       section Weights never meets its own slot's pending combine.
    * - request posted while the same slot is pending
      - One job, marked overrun.
    * - drop and the user's combines
