@@ -40,9 +40,14 @@ ff688b5  the scheduler's arbiters read requests       release 1.3 sign-off path 
          flags and the next bank-busy flag; the       launched from ``cfg_drop``, ``wr_addr``
          writer gives its next command                and ``bank_busy``, about 25 gates before
                                                       the pick (``runs/setup_margin.rst``)
+23a208e  a write at the edge after a combine's pick   ``test=marks`` on release 1.4's RTL: a
+         marks it, and a finger 0 write to a slot 1   beat read without a mark in the cycle
+         word between the post and the write-back     after the pick, and next sub-frame
+         cancels that write-back                      results decoded from soft values without
+                                                      a mark (``runs/late_writes.rst``)
 =======  ===========================================  ==========================================
 
-The change keeps every latency: the locked bench measured a lone HARQ-ACK at 26 cycles, a lone
+The change of ff688b5 keeps every latency: the locked bench measured a lone HARQ-ACK at 26 cycles, a lone
 CQI/PCI job at 59 and the clearance of the block at 2,085 cycles after it, and
 ``make prove-scheduler`` proves by induction over the writer and the scheduler that each
 registered request equals the request of the present state for every user that is not dropped.
