@@ -80,7 +80,8 @@
       "+test=noise",
       "+test=boundary",
       "+test=ring_reset_copy",
-      "+test=reassigned"
+      "+test=reassigned",
+      "+test=marks"
     ]
   },
   "spec": "doc/plan.rst",

@@ -80,7 +80,8 @@
       "+test=noise",
       "+test=boundary",
       "+test=ring_reset_copy",
-      "+test=reassigned"
+      "+test=reassigned",
+      "+test=marks"
     ],
     "defines": {
       "HSDPCCH_NUM_SLICES": "4"

@@ -51,6 +51,11 @@ ff688b5  the scheduler's arbiters read requests       release 1.3 sign-off path 
          through the hub and its slice buffer         terminal's first HARQ-ACK and CQI/PCI
                                                       decisions were DTX against the old
                                                       terminal's threshold
+23a208e  a write at the edge after a combine's pick   ``test=marks`` on release 1.4's RTL: a
+         marks it, and a finger 0 write to a slot 1   beat read without a mark in the cycle
+         word between the post and the write-back     after the pick, and next sub-frame
+         cancels that write-back                      results decoded from soft values without
+                                                      a mark (``runs/late_writes.rst``)
 =======  ===========================================  ==========================================
 
 The scheduler change keeps every latency: the locked bench measured a lone HARQ-ACK at 26 cycles, a lone
