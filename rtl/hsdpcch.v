@@ -59,6 +59,7 @@ module hsdpcch #(
     wire [7:0]    ack_scale;
     wire [7:0]    cqi_scale;
     wire [127:0]  cfg_drop;
+    wire [127:0]  cfg_drop_writer;
 
     // test and start-up control
     wire          flush;
@@ -206,7 +207,8 @@ module hsdpcch #(
         .cfg_type   (cfg_type),
         .ack_scale  (ack_scale),
         .cqi_scale  (cqi_scale),
-        .cfg_drop   (cfg_drop)
+        .cfg_drop   (cfg_drop),
+        .cfg_drop_writer (cfg_drop_writer)
     );
 
     // memory test and start-up sweep
@@ -247,6 +249,7 @@ module hsdpcch #(
         .fin_ready     (fin_ready),
         .cfg_enable    (cfg_enable),
         .cfg_offset    (cfg_offset),
+        .cfg_drop      (cfg_drop_writer),
         .bank_busy     (bank_busy),
         .wr_valid      (wr_valid),
         .wr_bank       (wr_bank),

@@ -10,7 +10,8 @@ module hsdpcch_config_live (
     output reg  [255:0]  cfg_type,
     output reg  [7:0]    ack_scale,
     output reg  [7:0]    cqi_scale,
-    output reg  [127:0]  cfg_drop
+    output reg  [127:0]  cfg_drop,
+    output reg  [127:0]  cfg_drop_writer
 );
 
     wire       toggle_sync;
@@ -53,6 +54,8 @@ module hsdpcch_config_live (
     assign copy = (toggle_sync != toggle_history) && !copy_blocked;
 
     // live copy and drops, per user
+    // The finger writer reads its own copy of the drops. cfg_drop starts the scheduler's worst
+    // paths, and placement moves it to its loads, which must stay the scheduler's alone.
     genvar u;
     generate
         for (u = 0; u < 128; u = u + 1) begin : g_user
@@ -69,6 +72,7 @@ module hsdpcch_config_live (
                     cfg_mode[2*u+1:2*u]     <= 2'd0;
                     cfg_type[2*u+1:2*u]     <= 2'd0;
                     cfg_drop[u]             <= 1'b0;
+                    cfg_drop_writer[u]      <= 1'b0;
                 end else if (copy) begin
                     cfg_enable[u]           <= ring[10*u];
                     cfg_offset[5*u+4:5*u]   <= ring_offset;
@@ -77,8 +81,10 @@ module hsdpcch_config_live (
                     cfg_type[2*u+1]         <= ring[10*u+9];
                     cfg_type[2*u]           <= ring[10*u+8] && !ring[10*u+9];
                     cfg_drop[u]             <= cfg_enable[u] && (!ring[10*u] || offset_change);
+                    cfg_drop_writer[u]      <= cfg_enable[u] && (!ring[10*u] || offset_change);
                 end else begin
                     cfg_drop[u]             <= 1'b0;
+                    cfg_drop_writer[u]      <= 1'b0;
                 end
             end
         end

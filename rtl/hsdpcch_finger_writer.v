@@ -13,6 +13,7 @@ module hsdpcch_finger_writer (
     output reg          fin_ready,
     input  wire [127:0] cfg_enable,
     input  wire [639:0] cfg_offset,
+    input  wire [127:0] cfg_drop,
     input  wire         bank_busy,
     output reg          wr_valid,
     output reg  [3:0]   wr_bank,
@@ -24,7 +25,7 @@ module hsdpcch_finger_writer (
     output reg  [1:0]   ev_slot,
     output wire [1:0]   ev_finger,
     output reg          ev_start,
-    output wire         ev_enable,
+    output reg          ev_enable,
     output reg          ev_post,
     output wire         ev_next_valid,
     output wire [6:0]   ev_next_user,
@@ -158,6 +159,28 @@ module hsdpcch_finger_writer (
         end
     end
 
+    // enable that goes with the offset
+    // A beat placed under the old offset must not activate its user under a new one, so the
+    // enable is read with the offset, and a drop of the beat's user clears it until the bank
+    // write, where the scheduler judges the start. The position stage looks the drop up by a
+    // user register of its own, since position_user starts paths into the scheduler's requests.
+    reg  [6:0] position_lookup_user;
+    reg        position_enable;
+    wire       position_dropped;
+    wire       command_dropped;
+
+    assign position_dropped = cfg_drop[position_lookup_user];
+    assign command_dropped = cfg_drop[wr_addr[7:1]];
+
+    always @(posedge clk) begin
+        if (position_advance) begin
+            position_lookup_user <= head_user;
+            position_enable      <= cfg_enable[head_user];
+        end else begin
+            position_enable      <= position_enable & ~position_dropped;
+        end
+    end
+
     // bank and slot
     reg  [1:0] slot_in;
     reg  [4:0] bank_in;
@@ -205,11 +228,18 @@ module hsdpcch_finger_writer (
         end
     end
 
+    always @(posedge clk) begin
+        if (command_advance) begin
+            ev_enable <= position_enable & ~position_dropped;
+        end else begin
+            ev_enable <= ev_enable & ~command_dropped;
+        end
+    end
+
     // events to the scheduler, in the cycle the bank write happens
     assign ev_valid = wr_valid & ~bank_busy;
     assign ev_user = wr_addr[7:1];
     assign ev_finger = wr_finger;
-    assign ev_enable = cfg_enable[wr_addr[7:1]];
 
     // the next cycle's command, so that the scheduler can register its requests a cycle ahead
     assign ev_next_valid = wr_valid_next;

@@ -52,6 +52,7 @@ module scheduler_lookahead (
         .fin_ready     (),
         .cfg_enable    (cfg_enable),
         .cfg_offset    (cfg_offset),
+        .cfg_drop      (cfg_drop),
         .bank_busy     (bank_busy),
         .wr_valid      (),
         .wr_bank       (),
