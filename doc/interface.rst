@@ -75,11 +75,14 @@ Only the 16-bit field of the beat's finger is written. A ``fin_symbol`` of 30 or
 offset of 30 or 31, give undefined results. The offset used is the one that is live when the
 beat's position is computed, one cycle after the beat is accepted.
 
-Every user has an active bit. A beat with p = 0 sets it when the user's enable is 1 and the bit
+Every user has an active bit. A beat with p = 0 sets it when the user's enable, as it was in the
+cycle in which the beat's position was computed, is 1 and the bit
 is 0. This activation also sets the first-decision flags of both of the user's contexts. A beat
 of an active user with bank 9 and ``fin_last`` = 1 posts a combine request for its user and
 slot. Beats of an inactive user are written to the banks but post nothing. Activation and
-posting are judged when the beat's bank write executes. The active bit is cleared by a drop
+posting are judged when the beat's bank write executes, and a copy that changes the user's
+enable or offset after the position was computed, up to the cycle of the bank write, cancels
+the activation. The active bit is cleared by a drop
 (section Configuration changes), by a core reset and by a BIST.
 
 The rake must write every finger of every symbol. A finger that is absent must be written as
