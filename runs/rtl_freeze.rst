@@ -40,9 +40,13 @@ ff688b5  the scheduler's arbiters read requests       release 1.3 sign-off path 
          flags and the next bank-busy flag; the       launched from ``cfg_drop``, ``wr_addr``
          writer gives its next command                and ``bank_busy``, about 25 gates before
                                                       the pick (``runs/setup_margin.rst``)
+f217ffe  a start is judged with the enable read      ``test=activation``: a position 0 beat
+         with its offset, and a drop of its user      of the old offset one or two edges before
+         before the bank write cancels it             the copy activated its user under the new
+                                                      offset (``runs/activation_copy.rst``)
 =======  ===========================================  ==========================================
 
-The change keeps every latency: the locked bench measured a lone HARQ-ACK at 26 cycles, a lone
+Each change keeps every latency: the bench measured a lone HARQ-ACK at 26 cycles, a lone
 CQI/PCI job at 59 and the clearance of the block at 2,085 cycles after it, and
 ``make prove-scheduler`` proves by induction over the writer and the scheduler that each
 registered request equals the request of the present state for every user that is not dropped.
