@@ -81,7 +81,8 @@
       "+test=boundary",
       "+test=ring_reset_copy",
       "+test=reassigned",
-      "+test=marks"
+      "+test=marks",
+      "+test=activation"
     ]
   },
   "spec": "doc/plan.rst",

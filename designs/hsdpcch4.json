@@ -81,7 +81,8 @@
       "+test=boundary",
       "+test=ring_reset_copy",
       "+test=reassigned",
-      "+test=marks"
+      "+test=marks",
+      "+test=activation"
     ],
     "defines": {
       "HSDPCCH_NUM_SLICES": "4"
