@@ -78,7 +78,8 @@
       "+test=config",
       "+test=bist",
       "+test=noise",
-      "+test=boundary"
+      "+test=boundary",
+      "+test=throughput"
     ],
     "defines": {
       "HSDPCCH_NUM_SLICES": "4"
