@@ -126,6 +126,7 @@ module hsdpcch #(
     // slice loads
     wire [NUM_SLICES-1:0]   load_valid;
     wire                    load_buf;
+    wire [2*NUM_SLICES-1:0] load_place;
     wire                    load_kind;
     wire [6:0]              load_user;
     wire [1:0]              load_mode;
@@ -133,14 +134,14 @@ module hsdpcch #(
     wire                    load_incomplete;
     wire [199:0]            load_soft;
     wire [2*NUM_SLICES-1:0] buf_free;
-    wire [2*NUM_SLICES-1:0] ctx_hold;
+    wire [4*NUM_SLICES-1:0] ctx_hold;
     wire                    ctx_req_valid;
-    wire [3:0]              ctx_req_index;
+    wire [4*NUM_SLICES-1:0] ctx_req_place;
     wire [7:0]              ctx_req_addr;
 
     // slice results
     wire [NUM_SLICES-1:0]    slice_res_valid;
-    wire [NUM_SLICES-1:0]    slice_res_buf;
+    wire [2*NUM_SLICES-1:0]  slice_res_place;
     wire [NUM_SLICES-1:0]    slice_res_kind;
     wire [7*NUM_SLICES-1:0]  slice_res_user;
     wire [NUM_SLICES-1:0]    slice_res_overrun;
@@ -411,16 +412,17 @@ module hsdpcch #(
         .hub_credit      (hub_credit),
         .load_valid      (load_valid),
         .load_buf        (load_buf),
+        .load_place      (load_place),
         .load_kind       (load_kind),
         .load_user       (load_user),
         .load_mode       (load_mode),
         .load_overrun    (load_overrun),
         .load_incomplete (load_incomplete),
         .load_soft       (load_soft),
-        // a buffer stays taken until its result has left the slice with its context
-        .slice_buf_free  (buf_free & ~ctx_hold),
+        .slice_buf_free  (buf_free),
+        .ctx_hold        (ctx_hold),
         .ctx_req_valid   (ctx_req_valid),
-        .ctx_req_index   (ctx_req_index),
+        .ctx_req_place   (ctx_req_place),
         .ctx_req_addr    (ctx_req_addr)
     );
 
@@ -435,6 +437,7 @@ module hsdpcch #(
                 .scan_en         (scan_en),
                 .load_valid      (load_valid[s]),
                 .load_buf        (load_buf),
+                .load_place      (load_place[2*s +: 2]),
                 .load_kind       (load_kind),
                 .load_user       (load_user),
                 .load_mode       (load_mode),
@@ -443,7 +446,7 @@ module hsdpcch #(
                 .load_soft       (load_soft),
                 .buf_free        (buf_free[2*s +: 2]),
                 .res_valid       (slice_res_valid[s]),
-                .res_buf         (slice_res_buf[s]),
+                .res_place       (slice_res_place[2*s +: 2]),
                 .res_kind        (slice_res_kind[s]),
                 .res_user        (slice_res_user[7*s +: 7]),
                 .res_overrun     (slice_res_overrun[s]),
@@ -467,11 +470,11 @@ module hsdpcch #(
         .start_sweep          (start_sweep),
         .sweep_busy           (sweep_busy),
         .ctx_req_valid        (ctx_req_valid),
-        .ctx_req_index        (ctx_req_index),
+        .ctx_req_place        (ctx_req_place),
         .ctx_req_addr         (ctx_req_addr),
         .ctx_hold             (ctx_hold),
         .slice_res_valid      (slice_res_valid),
-        .slice_res_buf        (slice_res_buf),
+        .slice_res_place      (slice_res_place),
         .slice_res_kind       (slice_res_kind),
         .slice_res_user       (slice_res_user),
         .slice_res_overrun    (slice_res_overrun),

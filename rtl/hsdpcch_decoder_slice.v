@@ -5,6 +5,7 @@ module hsdpcch_decoder_slice (
     input scan_en,
     input load_valid,
     input load_buf,
+    input [1:0] load_place,
     input load_kind,
     input [6:0] load_user,
     input [1:0] load_mode,
@@ -13,7 +14,7 @@ module hsdpcch_decoder_slice (
     input [199:0] load_soft,
     output [1:0] buf_free,
     output res_valid,
-    output res_buf,
+    output [1:0] res_place,
     output res_kind,
     output [6:0] res_user,
     output res_overrun,
@@ -30,6 +31,7 @@ module hsdpcch_decoder_slice (
     reg [1:0] buffer_full;
     reg buffer_oldest;
     reg [399:0] buffer_soft;
+    reg [3:0] buffer_place;
     reg [1:0] buffer_kind;
     reg [13:0] buffer_user;
     reg [3:0] buffer_mode;
@@ -41,7 +43,7 @@ module hsdpcch_decoder_slice (
     reg [1:0] slot_done;
     reg slot_head;
     reg slot_tail;
-    reg [1:0] slot_buf;
+    reg [3:0] slot_place;
     reg [1:0] slot_kind;
     reg [13:0] slot_user;
     reg [1:0] slot_overrun;
@@ -79,7 +81,7 @@ module hsdpcch_decoder_slice (
     wire start = start_buffer | start_load;
     wire buffer_write = ~flush & load_valid & ~start_load;
 
-    wire start_buf = start_buffer ? select : load_buf;
+    wire [1:0] start_place = start_buffer ? buffer_place[2*select +: 2] : load_place;
     wire start_kind = start_buffer ? select_kind : load_kind;
     wire [6:0] start_user = start_buffer ? buffer_user[7*select +: 7] : load_user;
     wire [1:0] start_mode = start_buffer ? buffer_mode[2*select +: 2] : load_mode;
@@ -114,10 +116,12 @@ module hsdpcch_decoder_slice (
             buffer_overrun[load_buf] <= load_overrun;
             buffer_incomplete[load_buf] <= load_incomplete;
             if (load_buf) begin
+                buffer_place[3:2] <= load_place;
                 buffer_soft[399:200] <= load_soft;
                 buffer_user[13:7] <= load_user;
                 buffer_mode[3:2] <= load_mode;
             end else begin
+                buffer_place[1:0] <= load_place;
                 buffer_soft[199:0] <= load_soft;
                 buffer_user[6:0] <= load_user;
                 buffer_mode[1:0] <= load_mode;
@@ -455,7 +459,7 @@ module hsdpcch_decoder_slice (
     // slot contents are reset so that the outputs are defined before the first result
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
-            slot_buf <= 2'b00;
+            slot_place <= 4'd0;
             slot_kind <= 2'b00;
             slot_user <= 14'd0;
             slot_overrun <= 2'b00;
@@ -465,14 +469,16 @@ module hsdpcch_decoder_slice (
             slot_decision <= 20'd0;
         end else begin
             if (start) begin
-                slot_buf[slot_tail] <= start_buf;
                 slot_kind[slot_tail] <= start_kind;
                 slot_overrun[slot_tail] <= start_overrun;
                 slot_incomplete[slot_tail] <= start_incomplete;
-                if (slot_tail)
+                if (slot_tail) begin
+                    slot_place[3:2] <= start_place;
                     slot_user[13:7] <= start_user;
-                else
+                end else begin
+                    slot_place[1:0] <= start_place;
                     slot_user[6:0] <= start_user;
+                end
             end
             if (abs_finish) begin
                 if (abs_finish_tag)
@@ -502,7 +508,7 @@ module hsdpcch_decoder_slice (
     end
 
     assign res_valid = slot_done[slot_head];
-    assign res_buf = slot_buf[slot_head];
+    assign res_place = slot_place[2*slot_head +: 2];
     assign res_kind = slot_kind[slot_head];
     assign res_user = slot_user[7*slot_head +: 7];
     assign res_overrun = slot_overrun[slot_head];

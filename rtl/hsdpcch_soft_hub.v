@@ -16,6 +16,7 @@ module hsdpcch_soft_hub #(
     output reg                       hub_credit,
     output reg  [NUM_SLICES-1:0]     load_valid,
     output reg                       load_buf,
+    output reg  [2*NUM_SLICES-1:0]   load_place,
     output reg                       load_kind,
     output reg  [6:0]                load_user,
     output reg  [1:0]                load_mode,
@@ -23,13 +24,18 @@ module hsdpcch_soft_hub #(
     output reg                       load_incomplete,
     output reg  [199:0]              load_soft,
     input  wire [2*NUM_SLICES-1:0]   slice_buf_free,
+    input  wire [4*NUM_SLICES-1:0]   ctx_hold,
     output reg                       ctx_req_valid,
-    output reg  [3:0]                ctx_req_index,
+    output reg  [4*NUM_SLICES-1:0]   ctx_req_place,
     output reg  [7:0]                ctx_req_addr
 );
 
     reg  [2*NUM_SLICES-1:0] loading;
     reg  [2*NUM_SLICES-1:0] buf_open;
+    reg  [4*NUM_SLICES-1:0] place_open;
+    reg  [4*NUM_SLICES-1:0] ctx_req_last;
+    reg  [2*NUM_SLICES-1:0] free_place;
+    reg  [4*NUM_SLICES-1:0] choice_place;
     reg  [4:0]              open_count;
     reg  [4:0]              reserved;
     wire [4:0]              reserved_next;
@@ -58,6 +64,22 @@ module hsdpcch_soft_hub #(
         end
     end
 
+    // context places free and not requested in this cycle or the last, the lowest of each slice
+    // A request is registered in the threshold unit before it takes its place, so the place shows
+    // as held two cycles after the request. Every slice is given its lowest place with each load,
+    // so that no choice of slice lies between the places and the slices' registers.
+    always @(*) begin
+        place_open = ~ctx_hold & ~ctx_req_place & ~ctx_req_last;
+        for (i = 0; i < NUM_SLICES; i = i + 1) begin
+            free_place[2*i +: 2] = 2'd0;
+            for (k = 3; k >= 0; k = k - 1) begin
+                if (place_open[4*i+k]) begin
+                    free_place[2*i +: 2] = k[1:0];
+                end
+            end
+        end
+    end
+
     // credit accounting
     // the credit flag is registered, so it already subtracts this cycle's take and
     // may lag a freed buffer by one cycle
@@ -76,7 +98,9 @@ module hsdpcch_soft_hub #(
         end
     end
 
-    // slice choice, rotating, an idle slice first
+    // slice choice, rotating, a slice without jobs first
+    // A slice holds a context place for each job in its two buffers and two result slots, so a
+    // slice with a free buffer always has a free place.
     always @(*) begin
         choice       = {NUM_SLICES{1'b0}};
         choice_buf   = 1'b0;
@@ -92,7 +116,7 @@ module hsdpcch_soft_hub #(
             end
             if (!choice_found) begin
                 if (k < NUM_SLICES) begin
-                    if (buf_open[2*slice] && buf_open[2*slice+1]) begin
+                    if (buf_open[2*slice] && buf_open[2*slice+1] && (&place_open[4*slice +: 4])) begin
                         choice_found = 1'b1;
                         choice_slice = slice[3:0];
                     end
@@ -105,6 +129,9 @@ module hsdpcch_soft_hub #(
         choice_buf = !buf_open[2*choice_slice];
         for (i = 0; i < NUM_SLICES; i = i + 1) begin
             choice[i] = choice_found && (choice_slice == i[3:0]);
+            for (k = 0; k < 4; k = k + 1) begin
+                choice_place[4*i+k] = choice[i] && (free_place[2*i +: 2] == k[1:0]);
+            end
         end
     end
 
@@ -113,19 +140,27 @@ module hsdpcch_soft_hub #(
         if (!rst_n) begin
             load_valid    <= {NUM_SLICES{1'b0}};
             ctx_req_valid <= 1'b0;
+            ctx_req_place <= {4*NUM_SLICES{1'b0}};
+            ctx_req_last  <= {4*NUM_SLICES{1'b0}};
             last_slice    <= NUM_SLICES[3:0] - 4'd1;
         end else if (flush) begin
             load_valid    <= {NUM_SLICES{1'b0}};
             ctx_req_valid <= 1'b0;
+            ctx_req_place <= {4*NUM_SLICES{1'b0}};
+            ctx_req_last  <= {4*NUM_SLICES{1'b0}};
         end else if (hub_valid) begin
             load_valid    <= choice;
             ctx_req_valid <= choice_found;
+            ctx_req_place <= choice_place;
+            ctx_req_last  <= ctx_req_place;
             if (choice_found) begin
                 last_slice <= choice_slice;
             end
         end else begin
             load_valid    <= {NUM_SLICES{1'b0}};
             ctx_req_valid <= 1'b0;
+            ctx_req_place <= {4*NUM_SLICES{1'b0}};
+            ctx_req_last  <= ctx_req_place;
         end
     end
 
@@ -133,16 +168,17 @@ module hsdpcch_soft_hub #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             load_buf        <= 1'b0;
+            load_place      <= {2*NUM_SLICES{1'b0}};
             load_kind       <= 1'b0;
             load_user       <= 7'd0;
             load_mode       <= 2'd0;
             load_overrun    <= 1'b0;
             load_incomplete <= 1'b0;
             load_soft       <= {200{1'b0}};
-            ctx_req_index   <= 4'd0;
             ctx_req_addr    <= 8'd0;
         end else if (hub_valid) begin
             load_buf        <= choice_buf;
+            load_place      <= free_place;
             load_kind       <= hub_kind;
             load_user       <= hub_user;
             load_mode       <= hub_mode;
@@ -151,7 +187,6 @@ module hsdpcch_soft_hub #(
             // cqi/pci puts slot 1 first, a harq-ack job leaves the upper half unused
             load_soft[99:0]   <= hub_kind ? lane_soft_slot1 : lane_soft;
             load_soft[199:100] <= lane_soft;
-            ctx_req_index   <= {choice_slice[2:0], choice_buf};
             ctx_req_addr    <= {hub_kind, hub_user};
         end
     end

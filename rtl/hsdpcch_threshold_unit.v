@@ -8,11 +8,11 @@ module hsdpcch_threshold_unit #(
     input  wire                       start_sweep,
     output reg                        sweep_busy,
     input  wire                       ctx_req_valid,
-    input  wire [3:0]                 ctx_req_index,
+    input  wire [4*NUM_SLICES-1:0]    ctx_req_place,
     input  wire [7:0]                 ctx_req_addr,
-    output wire [2*NUM_SLICES-1:0]    ctx_hold,
+    output wire [4*NUM_SLICES-1:0]    ctx_hold,
     input  wire [NUM_SLICES-1:0]      slice_res_valid,
-    input  wire [NUM_SLICES-1:0]      slice_res_buf,
+    input  wire [2*NUM_SLICES-1:0]    slice_res_place,
     input  wire [NUM_SLICES-1:0]      slice_res_kind,
     input  wire [7*NUM_SLICES-1:0]    slice_res_user,
     input  wire [NUM_SLICES-1:0]      slice_res_overrun,
@@ -39,20 +39,30 @@ module hsdpcch_threshold_unit #(
     output wire                       bist_mismatch
 );
 
-    localparam NUM_BUFS    = 2 * NUM_SLICES;
+    localparam NUM_PLACES  = 4 * NUM_SLICES;
     localparam SLICE_BITS  = (NUM_SLICES > 4) ? 3 : ((NUM_SLICES > 2) ? 2 : 1);
-    localparam INDEX_BITS  = SLICE_BITS + 1;
+    localparam INDEX_BITS  = SLICE_BITS + 2;
     localparam STATE_EMPTY = 2'd0;
     localparam STATE_WAIT  = 2'd1;
     localparam STATE_READ  = 2'd2;
     localparam STATE_READY = 2'd3;
 
-    // reserved context per slice buffer
-    reg  [7:0]           ctx_addr  [0:NUM_BUFS-1];
-    reg  [31:0]          ctx_word  [0:NUM_BUFS-1];
-    reg  [1:0]           ctx_state [0:NUM_BUFS-1];
-    reg  [NUM_BUFS-1:0]  ctx_older [0:NUM_BUFS-1];
-    reg  [NUM_BUFS-1:0]  ctx_behind;
+    // context place per job held by a slice, index {slice, place}
+    reg  [7:0]            ctx_addr   [0:NUM_PLACES-1];
+    reg  [31:0]           ctx_word   [0:NUM_PLACES-1];
+    reg  [1:0]            ctx_state  [0:NUM_PLACES-1];
+    reg                   ctx_newest [0:NUM_PLACES-1];
+    reg                   ctx_after  [0:NUM_PLACES-1];
+    reg  [INDEX_BITS-1:0] ctx_ahead  [0:NUM_PLACES-1];
+    reg  [NUM_PLACES-1:0] ctx_behind;
+    reg  [NUM_PLACES-1:0] same_context;
+    reg                   newest_found;
+    reg  [INDEX_BITS-1:0] newest_index;
+
+    // requests, registered here so that the wires from the hub end at a register
+    reg                   new_valid;
+    reg  [NUM_PLACES-1:0] new_place;
+    reg  [7:0]            new_addr;
 
     // first-decision flags
     reg  [255:0]         first_flag;
@@ -82,6 +92,7 @@ module hsdpcch_threshold_unit #(
     reg  [SLICE_BITS:0]   slice;
     reg  [7:0]            candidate_addr;
     reg  [INDEX_BITS-1:0] candidate_index;
+    reg  [32*NUM_SLICES-1:0] candidate_word;
 
     // granted result
     reg                   take_kind;
@@ -91,7 +102,7 @@ module hsdpcch_threshold_unit #(
     reg  [15:0]           take_metric;
     reg  [15:0]           take_abs;
     reg  [9:0]            take_decision;
-    reg  [INDEX_BITS-1:0] take_index;
+    reg  [31:0]           take_word;
 
     // input register
     reg                   input_valid;
@@ -186,11 +197,11 @@ module hsdpcch_threshold_unit #(
         end
     end
 
-    // read choice, lowest waiting buffer
+    // read choice, lowest waiting place
     always @(*) begin
         read_issue       = 1'b0;
         read_issue_index = {INDEX_BITS{1'b0}};
-        for (i = NUM_BUFS - 1; i >= 0; i = i - 1) begin
+        for (i = NUM_PLACES - 1; i >= 0; i = i - 1) begin
             if (ctx_state[i] == STATE_WAIT) begin
                 read_issue       = 1'b1;
                 read_issue_index = i[INDEX_BITS-1:0];
@@ -236,14 +247,43 @@ module hsdpcch_threshold_unit #(
         end
     end
 
-    // a result waits while an older job of its context is still held
+    // a result waits while the job ahead of it in its context still holds a place
+    // The flag is registered and so falls a cycle after that job's take, while the address
+    // checks of the decision pipeline hold the result for five cycles after it anyway.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ctx_behind <= {NUM_PLACES{1'b0}};
+        end else begin
+            for (i = 0; i < NUM_PLACES; i = i + 1) begin
+                ctx_behind[i] <= ctx_after[i] && (ctx_state[ctx_ahead[i]] != STATE_EMPTY);
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            new_valid <= 1'b0;
+            new_place <= {NUM_PLACES{1'b0}};
+            new_addr  <= 8'd0;
+        end else if (flush) begin
+            new_valid <= 1'b0;
+            new_place <= {NUM_PLACES{1'b0}};
+        end else begin
+            new_valid <= ctx_req_valid;
+            new_place <= ctx_req_place;
+            new_addr  <= ctx_req_addr;
+        end
+    end
+
+    // a new job follows the newest job of its context
     always @(*) begin
-        for (i = 0; i < NUM_BUFS; i = i + 1) begin
-            ctx_behind[i] = 1'b0;
-            for (k = 0; k < NUM_BUFS; k = k + 1) begin
-                if ((ctx_state[k] != STATE_EMPTY) && ctx_older[k][i] && (ctx_addr[k] == ctx_addr[i])) begin
-                    ctx_behind[i] = 1'b1;
-                end
+        newest_found = 1'b0;
+        newest_index = {INDEX_BITS{1'b0}};
+        for (i = 0; i < NUM_PLACES; i = i + 1) begin
+            same_context[i] = (ctx_state[i] != STATE_EMPTY) && ctx_newest[i] && (ctx_addr[i] == new_addr);
+            if (same_context[i]) begin
+                newest_found = 1'b1;
+                newest_index = i[INDEX_BITS-1:0];
             end
         end
     end
@@ -252,7 +292,8 @@ module hsdpcch_threshold_unit #(
     always @(*) begin
         for (i = 0; i < NUM_SLICES; i = i + 1) begin
             candidate_addr  = {slice_res_kind[i], slice_res_user[7*i +: 7]};
-            candidate_index = {i[SLICE_BITS-1:0], slice_res_buf[i]};
+            candidate_index = {i[SLICE_BITS-1:0], slice_res_place[2*i +: 2]};
+            candidate_word[32*i +: 32] = ctx_word[candidate_index];
             eligible[i] = slice_res_valid[i] && (ctx_state[candidate_index] == STATE_READY) && !ctx_behind[candidate_index];
             // a later job of the same context waits for the earlier update
             if (input_valid && (candidate_addr == {input_kind, input_user})) begin
@@ -304,7 +345,7 @@ module hsdpcch_threshold_unit #(
         take_metric     = 16'd0;
         take_abs        = 16'd0;
         take_decision   = 10'd0;
-        take_index      = {INDEX_BITS{1'b0}};
+        take_word       = 32'd0;
         for (i = 0; i < NUM_SLICES; i = i + 1) begin
             if (grant[i]) begin
                 take_kind       = slice_res_kind[i];
@@ -314,7 +355,7 @@ module hsdpcch_threshold_unit #(
                 take_metric     = slice_res_metric[16*i +: 16];
                 take_abs        = slice_res_abs[16*i +: 16];
                 take_decision   = slice_res_decision[10*i +: 10];
-                take_index      = {i[SLICE_BITS-1:0], slice_res_buf[i]};
+                take_word       = candidate_word[32*i +: 32];
             end
         end
     end
@@ -327,18 +368,21 @@ module hsdpcch_threshold_unit #(
         end
     end
 
-    // reserved context registers and their load order
+    // context places and the order of each context's jobs
     genvar b;
     generate
-        for (b = 0; b < NUM_BUFS; b = b + 1) begin : g_buffer
+        for (b = 0; b < NUM_PLACES; b = b + 1) begin : g_place
+            localparam integer SLICE = b / 4;
+            localparam integer PLACE = b % 4;
+
             wire request;
             wire taken;
             wire bypass;
             wire returned;
             wire issued;
 
-            assign request  = ctx_req_valid && (ctx_req_index == b);
-            assign taken    = grant_any && (take_index == b);
+            assign request  = new_place[b];
+            assign taken    = grant[SLICE] && (slice_res_place[2*SLICE +: 2] == PLACE[1:0]);
             assign bypass   = update_valid && (ctx_state[b] != STATE_EMPTY) && (ctx_addr[b] == update_addr);
             assign returned = read_tag_valid[2] && (read_tag_index[2] == b) && (ctx_state[b] == STATE_READ);
             assign issued   = read_issue && (read_issue_index == b);
@@ -351,8 +395,8 @@ module hsdpcch_threshold_unit #(
                 end else if (flush || taken) begin
                     ctx_state[b] <= STATE_EMPTY;
                 end else if (request) begin
-                    ctx_addr[b] <= ctx_req_addr;
-                    if (update_valid && (update_addr == ctx_req_addr)) begin
+                    ctx_addr[b] <= new_addr;
+                    if (update_valid && (update_addr == new_addr)) begin
                         ctx_state[b] <= STATE_READY;
                         ctx_word[b]  <= update_word;
                     end else begin
@@ -370,13 +414,23 @@ module hsdpcch_threshold_unit #(
                 end
             end
 
+            // the job ahead has been taken when its place is requested again
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    ctx_older[b] <= {NUM_BUFS{1'b0}};
+                    ctx_newest[b] <= 1'b0;
+                    ctx_after[b]  <= 1'b0;
+                    ctx_ahead[b]  <= {INDEX_BITS{1'b0}};
                 end else if (request) begin
-                    ctx_older[b] <= {NUM_BUFS{1'b0}};
-                end else if (ctx_req_valid) begin
-                    ctx_older[b][ctx_req_index[INDEX_BITS-1:0]] <= ctx_state[b] != STATE_EMPTY;
+                    ctx_newest[b] <= 1'b1;
+                    ctx_after[b]  <= newest_found;
+                    ctx_ahead[b]  <= newest_index;
+                end else if (new_valid) begin
+                    if (same_context[b]) begin
+                        ctx_newest[b] <= 1'b0;
+                    end
+                    if (new_place[ctx_ahead[b]]) begin
+                        ctx_after[b] <= 1'b0;
+                    end
                 end
             end
 
@@ -434,8 +488,8 @@ module hsdpcch_threshold_unit #(
             input_metric     <= take_metric;
             input_abs        <= take_abs;
             input_decision   <= take_decision;
-            input_noise      <= ctx_word[take_index][31:16];
-            input_threshold  <= ctx_word[take_index][15:0];
+            input_noise      <= take_word[31:16];
+            input_threshold  <= take_word[15:0];
             input_first      <= first_flag[{take_kind, take_user}];
             input_renewed    <= act_valid && (act_user == take_user);
         end

@@ -5,6 +5,7 @@ module decoder_slice_miter (
     input wire         scan_en,
     input wire         load_valid,
     input wire         load_buf,
+    input wire [1:0]   load_place,
     input wire         load_kind,
     input wire [6:0]   load_user,
     input wire [1:0]   load_mode,
@@ -20,8 +21,8 @@ module decoder_slice_miter (
         .rst_n (rst_n)
     );
 
-    wire [55:0] gold_out;
-    wire [55:0] mutant_out;
+    wire [56:0] gold_out;
+    wire [56:0] mutant_out;
 
     hsdpcch_decoder_slice gold (
         .clk             (clk),
@@ -30,6 +31,7 @@ module decoder_slice_miter (
         .scan_en         (scan_en),
         .load_valid      (load_valid),
         .load_buf        (load_buf),
+        .load_place      (load_place),
         .load_kind       (load_kind),
         .load_user       (load_user),
         .load_mode       (load_mode),
@@ -38,14 +40,14 @@ module decoder_slice_miter (
         .load_soft       (load_soft),
         .buf_free        (gold_out[1:0]),
         .res_valid       (gold_out[2]),
-        .res_buf         (gold_out[3]),
-        .res_kind        (gold_out[4]),
-        .res_user        (gold_out[11:5]),
-        .res_overrun     (gold_out[12]),
-        .res_incomplete  (gold_out[13]),
-        .res_metric      (gold_out[29:14]),
-        .res_abs         (gold_out[45:30]),
-        .res_decision    (gold_out[55:46]),
+        .res_place       (gold_out[4:3]),
+        .res_kind        (gold_out[5]),
+        .res_user        (gold_out[12:6]),
+        .res_overrun     (gold_out[13]),
+        .res_incomplete  (gold_out[14]),
+        .res_metric      (gold_out[30:15]),
+        .res_abs         (gold_out[46:31]),
+        .res_decision    (gold_out[56:47]),
         .res_take        (res_take)
     );
 
@@ -56,6 +58,7 @@ module decoder_slice_miter (
         .scan_en         (scan_en),
         .load_valid      (load_valid),
         .load_buf        (load_buf),
+        .load_place      (load_place),
         .load_kind       (load_kind),
         .load_user       (load_user),
         .load_mode       (load_mode),
@@ -64,14 +67,14 @@ module decoder_slice_miter (
         .load_soft       (load_soft),
         .buf_free        (mutant_out[1:0]),
         .res_valid       (mutant_out[2]),
-        .res_buf         (mutant_out[3]),
-        .res_kind        (mutant_out[4]),
-        .res_user        (mutant_out[11:5]),
-        .res_overrun     (mutant_out[12]),
-        .res_incomplete  (mutant_out[13]),
-        .res_metric      (mutant_out[29:14]),
-        .res_abs         (mutant_out[45:30]),
-        .res_decision    (mutant_out[55:46]),
+        .res_place       (mutant_out[4:3]),
+        .res_kind        (mutant_out[5]),
+        .res_user        (mutant_out[12:6]),
+        .res_overrun     (mutant_out[13]),
+        .res_incomplete  (mutant_out[14]),
+        .res_metric      (mutant_out[30:15]),
+        .res_abs         (mutant_out[46:31]),
+        .res_decision    (mutant_out[56:47]),
         .res_take        (res_take)
     );
 
