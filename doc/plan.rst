@@ -234,11 +234,21 @@ symbol banks (all ten)     one read cycle (HARQ-ACK, slot 1) or two (CQI/PCI), a
 lanes                      4 cycles (HARQ-ACK, slot 1) or 5 cycles (CQI/PCI), so picks are
                            at least 4 cycles apart, and 5 after a CQI/PCI pick
 slice                      6 cycles (HARQ-ACK) or 1, 4 or 32 cycles (CQI/PCI types 0, 1
-                           and 2) of input
+                           and 2) of input, and one of its two result slots for 10 cycles
+                           (HARQ-ACK) or 11, 14 or 42 cycles, from the start of the job to
+                           the take of its result
 =========================  ===============================================================
 
 A CQI/PCI combine needs five cycles because the capture flops follow the SRAM output, which
 changes at every read. Each lane keeps its slot 1 soft value in a 10-bit register of its own.
+
+A slice holds each job from its load until the threshold unit takes the result, in one of its
+two buffers until the job starts and then in a result slot. The threshold unit keeps four
+context places per slice, one for each job that the slice can hold, so a free slice buffer is
+all that the hub needs for a job. A slice starts its next job as soon as the input cycles of
+the last one are done and a result slot is free. It takes a HARQ-ACK job every 6 cycles and a
+type 2 job every 32, and its two slots allow a type 0 job every 5.5 cycles and a type 1 job
+every 7.
 
 Throughput
 ----------
@@ -256,7 +266,7 @@ Three rates bound the clearance:
   writes and two reads). During the burst ``fin_ready`` falls for part of the time.
 * Combiner. The lanes take one CQI/PCI combine every five cycles.
 * Slices. Each slice takes a type 2 CQI/PCI job every 32 cycles, so two slices take one user
-  every 16 cycles. Types 0 and 1 occupy a slice for 1 and 4 cycles.
+  every 16 cycles. The shorter jobs of types 0 and 1 leave the limit to the bank port.
 
 The slices are the limit. The first job reaches a slice buffer 18 cycles after the first beat,
 and the second about 24 cycles after it. Each slice then runs 64 jobs back to back (2,048
@@ -283,7 +293,9 @@ Slices      Limit (type 2)    Estimate, all        Measured (cycles)      Target
 The two-slice figure is that of the frozen RTL, and the four-slice figure that of the earlier
 four-slice build (commit 2143710). With six slices (5.3 cycles a user) the bank port becomes
 the limit. A boundary at which all users end slot 0 is limited by the bank port at five cycles
-a user (four writes, one read) and clears in about 670 cycles.
+a user (four writes and one read) with any slice count, and so is one at which all users of CQI
+type 1 end slot 2, at six cycles a user. The throughput run of the testbench measures them at
+665 and 797 cycles.
 
 Every combine must issue before the next slot of the same parity writes its words. A slot 2
 word is next written by position 0 of the following sub-frame, one symbol period (256 chips,
@@ -907,7 +919,7 @@ Sizing parameter
 ``HSDPCCH_NUM_SLICES`` of the level's design description, which the RTL, the bench and the flow
 read alike; where the description sets none, it is 2. No parameter is overridden and no file is
 copied for a level. Only the hub, the threshold unit's slice arbiter and the context register
-set (two per slice) depend on it besides the slices themselves. The latency does not, while the
+set (four per slice) depend on it besides the slices themselves. The latency does not, while the
 clearance of a full boundary scales with it (section Throughput).
 
 A slice synthesizes to about 26,400 cells. With two slices the block has 102,583 cells, the
