@@ -79,8 +79,6 @@
       "+test=bist",
       "+test=noise",
       "+test=boundary",
-      "+test=ring_reset_copy",
-      "+test=reassigned",
       "+test=marks",
       "+test=activation"
     ]
