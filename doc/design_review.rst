@@ -173,7 +173,13 @@ now carries, and the testbench run or flow stage that covers it. Bench runs are 
        the five shifts of the window for both kinds. ``test=reassigned``, user 30 disabled and
        enabled by two updates while its HARQ-ACK or CQI/PCI job waits in a slice, its position 0
        beat four cycles before the release, so that the held job is taken after the
-       activation. The new terminal's first decision must not be DTX.
+       activation. The new terminal's first decision must not be DTX. ``test=config`` also
+       moves user 122 to a new offset at the edge that issues its last HARQ-ACK or CQI/PCI
+       job of the old offset, with the new terminal's activation in each cycle from the third
+       (HARQ-ACK) or fourth (CQI/PCI) to the fourteenth after the issue, while the mark is
+       held in the scheduler's stages, the hub's and the threshold unit's request registers
+       or the job's context place. The new terminal's first decision must not be DTX, and the
+       block with any one of these marks tied low fails.
    * - DR-18
      - Two slices. The weight word of a slot 2 combine still waiting in the scheduler can be
        replaced by the next sub-frame's slot 0 weights. With two slices the last combine of a
