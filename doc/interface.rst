@@ -91,7 +91,10 @@ must mark the last beat of the user's symbol. A beat of a position that arrives 
 that posted the slot's combine can reach the bank after the combine has read it.
 
 ``fin_ready`` is low when the writer's input queue (two beats) is full, which happens when bank
-writes wait behind combine reads and write-backs, and in the cases of section Readiness.
+writes wait behind combine reads and write-backs, and in the cases of section Readiness. Reads
+and write-backs take the banks for at most three cycles in a row (a slot 1 write-back next to the
+two reads of a CQI/PCI combine), so apart from the cases of section Readiness ``fin_ready`` is
+low for at most three consecutive cycles.
 
 Weights
 -------
@@ -102,7 +105,9 @@ bits [16f+15:16f+8] and ``w_q`` in bits [16f+7:16f], both two's complement.
 
 Accepted words enter a two-entry queue and are written to the weight bank in the order
 accepted, in any cycle in which no combine reads the bank. ``wgt_ready`` is low while the queue
-is full, and in the cases of section Readiness.
+is full, and in the cases of section Readiness. A combine reads the weight bank in a single
+cycle and combines are issued at least four cycles apart, so apart from the cases of section
+Readiness ``wgt_ready`` is low for at most one cycle at a time.
 
 The weight word of a slot must be accepted no earlier than the first beat of the slot's first
 position (p = 10 x slot, any finger) and no later than the beat that posts the slot's combine
@@ -134,19 +139,38 @@ A slot 0 combine gives one HARQ-ACK result and a slot 2 combine one CQI/PCI resu
 combine gives no result. Results of one user and kind leave in sub-frame order. Any other order
 is free.
 
+With ``res_ready`` held high, a result word is offered at most 2,079 cycles after the acceptance
+of the beat that posted its request, and at most 1,065 cycles in ``hsdpcch4``. This is the wait
+of a request on a boundary of 128 users of CQI type 2 whose posting beat is accepted right after
+the first one and which finds all other users ahead of it in the rotation (section Result
+flags), so that its job is the last the slices start. The first job starts 15 cycles after the
+first posting beat, the N slices take their first jobs 5 cycles apart and then run 32-cycle jobs
+back to back, and a word is offered 44 cycles after its job starts, which gives
+14 + 5 (N - 1) + 32 (128 / N - 1) + 44 cycles.
+
 When ``res_ready`` stays low, the result FIFO (8 words) fills, the slices hold their results
 and slot 0 and slot 2 combines wait. The ports keep accepting beats and weights, and slot 1
-combines go on.
+combines go on. Once the slices are full, slot 1 requests are the only ones issued, and each is
+issued at most 575 cycles after it is posted. All 127 other users can be ahead of it, the issues
+before its post can hold the first issue back to the fourth cycle after it, and slot 1 issues
+then follow 4 and 5 cycles apart in turn, since a combine issued eight cycles after a slot 1
+combine would read the banks in that combine's write-back cycle. That is 4 + 64 x 4 + 63 x 5
+cycles.
 
 Result flags
 ------------
 
 The design keeps a pending flag for each user and slot (384 flags), and beside each its own
 overrun bit. The pending flag is set when the request is posted and cleared when the combine is
-issued or the user is dropped. The overrun bit is read when the combine is issued and goes
-with that job to its result, so the mark lands on the result of the combine whose words were
-overwritten. A write, from a finger beat or from the weight queue, marks every waiting combine
-that reads the word:
+issued or the user is dropped. Waiting requests are issued in rotating order of user, not in the
+order posted. After each issue the search starts at the next higher user, wrapping from user 127
+to user 0, and of a user's waiting requests the lowest slot that can be issued goes first, one at
+each of the user's turns. A request posted just after the search has passed its user waits for
+every other user with a waiting request.
+
+The overrun bit is read when the combine is issued and goes with that job to its result, so the
+mark lands on the result of the combine whose words were overwritten. A write, from a finger beat
+or from the weight queue, marks every waiting combine that reads the word:
 
 =================================  =================  ====================================
 Write                              Word               Waiting combines marked
