@@ -174,7 +174,8 @@ high, R takes ``{ring_data_in, R[1295:1]}``, and ``ring_data_out`` shows R[0], s
 content leaves as the new enters. The field layout of R is given in *HS-DPCCH detector ports
 and registers*, section Configuration ring. A rising edge of ``ring_update``, sampled by
 clk_ring, copies the whole of R into the live configuration in clk_core, in one cycle, at most
-about 33 ns after the clk_ring edge that samples it.
+25.77 ns after the clk_ring edge that samples it, both edges taken at the block's clock pins and
+both clock trees at the same corner.
 
 A full load takes 64.8 us. The ring pins have the ring's port budget (section Hand-off
 views).
