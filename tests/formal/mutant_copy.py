@@ -53,10 +53,28 @@ def free(text, register):
     return text[:end] + line + text[end:]
 
 
+def stuck(text, target, term, value):
+    """A term of the continuous assignment to target, replaced by a constant."""
+    assignment = re.compile(r"^\s*assign\s+" + re.escape(target) + r"\s*=\s*([^;]*);", re.M)
+    assignments = list(assignment.finditer(text))
+    if len(assignments) != 1:
+        raise Failure(f"{len(assignments)} assignments to {target}")
+    if value not in ("0", "1"):
+        raise Failure(f"{term} can be stuck at 0 or 1, not {value}")
+
+    # a term that starts with ~ must not be matched inside a longer name or a second inversion
+    start, end = assignments[0].span(1)
+    pattern = re.compile(r"(?<![\w~!$])" + re.escape(term) + r"(?![\w$\[])")
+    terms = list(pattern.finditer(text, start, end))
+    if len(terms) != 1:
+        raise Failure(f"{term} occurs {len(terms)} times in the assignment to {target}")
+    return text[:terms[0].start()] + f"1'b{value}" + text[terms[0].end():]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes a copy of an RTL file in which one "
-                                     "register loses its reset, or a renamed copy alone, for the "
-                                     "proofs of mutants.")
+                                     "register loses its reset or one term is held constant, or "
+                                     "a renamed copy alone, for the proofs of mutants.")
     parser.add_argument("source")
     parser.add_argument("copy")
     parser.add_argument("--rename", nargs=2, action="append", default=[], metavar=("OLD", "NEW"),
@@ -65,9 +83,11 @@ def main():
     change.add_argument("--hold", metavar="REGISTER", help="keeps its value through reset")
     change.add_argument("--free", metavar="REGISTER",
                         help="takes a free value (Yosys's anyseq) while in reset")
+    change.add_argument("--stuck", nargs=3, metavar=("TARGET", "TERM", "VALUE"),
+                        help="a term of the assignment to TARGET held at 0 or 1")
     args = parser.parse_args()
-    if not (args.hold or args.free or args.rename):
-        parser.error("nothing to change: give --hold, --free or --rename")
+    if not (args.hold or args.free or args.stuck or args.rename):
+        parser.error("nothing to change: give --hold, --free, --stuck or --rename")
 
     try:
         with open(args.source) as source:
@@ -78,6 +98,8 @@ def main():
             text = hold(text, args.hold)
         elif args.free:
             text = free(text, args.free)
+        elif args.stuck:
+            text = stuck(text, *args.stuck)
         with open(args.copy, "w") as copy:
             copy.write(text)
     except (Failure, OSError) as error:
