@@ -1,5 +1,5 @@
-# proofs that three register mutants of the sign-off change no output, and that the combine
-# scheduler's registered requests equal the requests of its present state
+# proofs that four mutants of the sign-off change no output, and that the combine scheduler's
+# registered requests equal the requests of its present state
 # This file is included ahead of the Makefile's rules, whose first target stays the default goal.
 proofs_default_goal := $(.DEFAULT_GOAL)
 
@@ -10,10 +10,11 @@ FORMAL := tests/formal
 
 .PHONY: prove-mutants prove-mutants-test prove-config-live prove-config-live-test \
 	prove-decoder-slice prove-decoder-slice-test prove-max-tree-valid prove-max-tree-valid-test \
-	prove-scheduler prove-scheduler-test
+	prove-weight-bank prove-weight-bank-test prove-scheduler prove-scheduler-test
 
-prove-mutants: prove-config-live prove-decoder-slice prove-max-tree-valid
-prove-mutants-test: prove-config-live-test prove-decoder-slice-test prove-max-tree-valid-test
+prove-mutants: prove-config-live prove-decoder-slice prove-max-tree-valid prove-weight-bank
+prove-mutants-test: prove-config-live-test prove-decoder-slice-test prove-max-tree-valid-test \
+	prove-weight-bank-test
 
 # configuration copy, with eqcheck
 # The copy keeps the register's value through reset and eqcheck lets it power up at any value, so
@@ -52,8 +53,8 @@ define LIVE_INPUTS
 	} > $(PROOFS)/$(1)/job.yaml
 endef
 
-# $(call LIVE_RUN,name): the verdict line, and the exit status in $status; only 0 passes
-LIVE_RUN = SECONDS=0; \
+# $(call CHECKER_RUN,name): the verdict line, and the exit status in $status; only 0 passes
+CHECKER_RUN = SECONDS=0; \
 	(cd "$$(realpath $(PROOFS)/$(1))" && exec $(EQUIV) --config job.yaml > check.log 2>&1); \
 	status=$$?; \
 	grep -h "Verdict:" $(PROOFS)/$(1)/check.log | sed 's/^.*Verdict: /$(1): /' || tail -n 20 $(PROOFS)/$(1)/check.log; \
@@ -62,18 +63,83 @@ LIVE_RUN = SECONDS=0; \
 # the toggle synchronizer's second stage without reset
 prove-config-live:
 	$(call LIVE_INPUTS,config_live,rtl/hsdpcch_sync2.v,sync_out)
-	@$(call LIVE_RUN,config_live); exit $$status
+	@$(call CHECKER_RUN,config_live); exit $$status
 
 # bad input: the hold count without reset, which lets a copy through right after reset
 # Only a difference (exit 1) passes; no answer or a refused job would not show that the check
 # sees such a fault.
 prove-config-live-test:
 	$(call LIVE_INPUTS,config_live_test,rtl/hsdpcch_config_live.v,hold_count)
-	@$(call LIVE_RUN,config_live_test); \
+	@$(call CHECKER_RUN,config_live_test); \
 	case $$status in \
 		1) echo "prove-config-live-test: the copy without the hold count's reset differs, as it should" ;; \
 		0) echo "prove-config-live-test: the copy without the hold count's reset passed"; exit 1 ;; \
 		*) echo "prove-config-live-test: no difference found"; exit 1 ;; \
+	esac
+
+# weight bank's write enable, with eqcheck
+# The wrapper joins the writer and the bank as the block does. The SRAM macro stays a box, which
+# eqcheck compares at its pins, so both runs read the macro's library. Both designs are
+# references of gatesyn, and the copy is then mapped to Yosys's gate cells as above.
+WEIGHT_RTL := $(FORMAL)/weight_path.v rtl/hsdpcch_weight_writer.v rtl/hsdpcch_weight_bank.v \
+	rtl/hsdpcch_sram_256x64.v
+WEIGHT_LIB = $(filter %/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib,$(LIB_SLOW))
+
+# $(call WEIGHT_INPUTS,name,files): the original, the copy and the job, where files are the RTL
+# files whose mutated copies lie in the job's copy folder
+define WEIGHT_INPUTS
+	@test -n "$(WEIGHT_LIB)" || { echo "$(1): no library of the weight bank's SRAM macro"; exit 1; }
+	$(SYNTH) ref --top weight_path --lib $(WEIGHT_LIB) -o $(PROOFS)/$(1)/in/original.v $(WEIGHT_RTL) \
+		> $(PROOFS)/$(1)/original.log 2>&1 || { tail -n 20 $(PROOFS)/$(1)/original.log; exit 1; }
+	$(SYNTH) ref --top weight_path --lib $(WEIGHT_LIB) -o $(PROOFS)/$(1)/copy.v \
+		$(filter-out $(2),$(WEIGHT_RTL)) $(addprefix $(PROOFS)/$(1)/copy/,$(notdir $(2))) \
+		> $(PROOFS)/$(1)/copy.log 2>&1 || { tail -n 20 $(PROOFS)/$(1)/copy.log; exit 1; }
+	yosys -q -l $(PROOFS)/$(1)/gates.log -p 'read_verilog -icells $(PROOFS)/$(1)/copy.v; \
+		hierarchy -top weight_path; proc; techmap; opt_clean; \
+		write_verilog -noattr -noexpr $(PROOFS)/$(1)/in/copy.v'
+	@{ \
+	echo "input_paths:"; \
+	echo "  - ['in/original.v', 'in/original.v.boxes']"; \
+	echo "  - ['in/copy.v', 'in/original.v.boxes']"; \
+	echo "verilog_design1_top: 'weight_path'"; \
+	echo "verilog_design2_top: 'weight_path'"; \
+	echo "liberty_files: ['$(WEIGHT_LIB)']"; \
+	echo "mode: reset"; \
+	echo "coarse_cells: true"; \
+	echo "fine_cells: both"; \
+	echo "clock: ['clk']"; \
+	echo "reset: {rst_n: 0}"; \
+	echo "reset_cycles: 2"; \
+	echo "control_rule: off"; \
+	echo "threads: $(PROOF_THREADS)"; \
+	echo "budget_wall_s: $(PROOF_BUDGET)"; \
+	echo "report_json: 'check.json'"; \
+	} > $(PROOFS)/$(1)/job.yaml
+endef
+
+# the bank's ~weight_read term of sram_wen stuck at 1
+prove-weight-bank:
+	@rm -rf $(PROOFS)/weight_bank && mkdir -p $(PROOFS)/weight_bank/in $(PROOFS)/weight_bank/copy
+	python3 $(FORMAL)/mutant_copy.py rtl/hsdpcch_weight_bank.v $(PROOFS)/weight_bank/copy/hsdpcch_weight_bank.v \
+		--stuck sram_wen '~weight_read' 1
+	$(call WEIGHT_INPUTS,weight_bank,rtl/hsdpcch_weight_bank.v)
+	@$(call CHECKER_RUN,weight_bank); exit $$status
+
+# bad input: the same term stuck at 1 in the writer's pop as well, so that a head entry writes the
+# bank in the cycle of a scheduler read
+# Only a difference (exit 1) passes.
+prove-weight-bank-test:
+	@rm -rf $(PROOFS)/weight_bank_test && mkdir -p $(PROOFS)/weight_bank_test/in $(PROOFS)/weight_bank_test/copy
+	python3 $(FORMAL)/mutant_copy.py rtl/hsdpcch_weight_bank.v $(PROOFS)/weight_bank_test/copy/hsdpcch_weight_bank.v \
+		--stuck sram_wen '~weight_read' 1
+	python3 $(FORMAL)/mutant_copy.py rtl/hsdpcch_weight_writer.v $(PROOFS)/weight_bank_test/copy/hsdpcch_weight_writer.v \
+		--stuck pop '~weight_read' 1
+	$(call WEIGHT_INPUTS,weight_bank_test,rtl/hsdpcch_weight_bank.v rtl/hsdpcch_weight_writer.v)
+	@$(call CHECKER_RUN,weight_bank_test); \
+	case $$status in \
+		1) echo "prove-weight-bank-test: the copy that writes during a read differs, as it should" ;; \
+		0) echo "prove-weight-bank-test: the copy that writes during a read passed"; exit 1 ;; \
+		*) echo "prove-weight-bank-test: no difference found"; exit 1 ;; \
 	esac
 
 # decoder slice, with SymbiYosys
