@@ -71,10 +71,63 @@ def stuck(text, target, term, value):
     return text[:terms[0].start()] + f"1'b{value}" + text[terms[0].end():]
 
 
+def block_end(text, start):
+    """The end of the begin ... end block whose begin ends at start."""
+    depth = 1
+    for match in re.compile(r"\b(begin|end)\b").finditer(text, start):
+        depth += 1 if match.group(1) == "begin" else -1
+        if depth == 0:
+            return match.start()
+    raise Failure("a begin without its end")
+
+
+def branch(text, register, condition, value):
+    """The branch 'else if (condition)' taken as condition == value by one register alone."""
+    if value not in ("0", "1"):
+        raise Failure(f"{condition} can be held at 0 or 1, not {value}")
+    assignment = re.compile(r"^[ \t]*" + re.escape(register) + r"\b(\s*\[[^\]]*\])*\s*<=[^;]*;[ \t]*\n", re.M)
+    opening = re.compile(r"\belse\s+if\s*\(\s*" + re.escape(condition) + r"\s*\)\s*begin\b")
+    found = []
+    for match in opening.finditer(text):
+        held_start = match.end()
+        held_end = block_end(text, held_start)
+        rest = re.compile(r"end\s+else\s+begin\b").match(text, held_end)
+        if rest is None:
+            continue
+        other_start = rest.end()
+        other_end = block_end(text, other_start)
+        bodies = (text[held_start:held_end], text[other_start:other_end])
+        if any(assignment.search(body) for body in bodies):
+            found.append((held_start, held_end, other_start, other_end))
+    if len(found) != 1:
+        raise Failure(f"{len(found)} branches on {condition} with a plain else that assign {register}")
+
+    # only straight lines can be moved between the branches without changing their order
+    held_start, held_end, other_start, other_end = found[0]
+    held, other = text[held_start:held_end], text[other_start:other_end]
+    if re.search(r"\b(if|case|for)\b", held + other):
+        raise Failure(f"the branches on {condition} are not straight lines")
+
+    # the register takes the other branch's assignments where the condition no longer decides
+    def moved(body, lines):
+        content = body.rstrip(" \t")
+        return assignment.sub("", content) + lines + body[len(content):]
+
+    def taken(body):
+        return "".join(match.group(0) for match in assignment.finditer(body))
+
+    if value == "0":
+        held = moved(held, taken(other))
+    else:
+        other = moved(other, taken(held))
+    return text[:held_start] + held + text[held_end:other_start] + other + text[other_end:]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes a copy of an RTL file in which one "
-                                     "register loses its reset or one term is held constant, or "
-                                     "a renamed copy alone, for the proofs of mutants.")
+                                     "register loses its reset, one term is held constant or one "
+                                     "register ignores a condition, or a renamed copy alone, for "
+                                     "the proofs of mutants.")
     parser.add_argument("source")
     parser.add_argument("copy")
     parser.add_argument("--rename", nargs=2, action="append", default=[], metavar=("OLD", "NEW"),
@@ -85,9 +138,11 @@ def main():
                         help="takes a free value (Yosys's anyseq) while in reset")
     change.add_argument("--stuck", nargs=3, metavar=("TARGET", "TERM", "VALUE"),
                         help="a term of the assignment to TARGET held at 0 or 1")
+    change.add_argument("--branch", nargs=3, metavar=("REGISTER", "CONDITION", "VALUE"),
+                        help="the condition of an 'else if' held at 0 or 1 for one register alone")
     args = parser.parse_args()
-    if not (args.hold or args.free or args.stuck or args.rename):
-        parser.error("nothing to change: give --hold, --free, --stuck or --rename")
+    if not (args.hold or args.free or args.stuck or args.branch or args.rename):
+        parser.error("nothing to change: give --hold, --free, --stuck, --branch or --rename")
 
     try:
         with open(args.source) as source:
@@ -100,6 +155,8 @@ def main():
             text = free(text, args.free)
         elif args.stuck:
             text = stuck(text, *args.stuck)
+        elif args.branch:
+            text = branch(text, *args.branch)
         with open(args.copy, "w") as copy:
             copy.write(text)
     except (Failure, OSError) as error:
