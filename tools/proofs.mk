@@ -1,4 +1,4 @@
-# proofs that four mutants of the sign-off change no output, and that the combine scheduler's
+# proofs that five mutants of the sign-off change no output, and that the combine scheduler's
 # registered requests equal the requests of its present state
 # This file is included ahead of the Makefile's rules, whose first target stays the default goal.
 proofs_default_goal := $(.DEFAULT_GOAL)
@@ -10,11 +10,13 @@ FORMAL := tests/formal
 
 .PHONY: prove-mutants prove-mutants-test prove-config-live prove-config-live-test \
 	prove-decoder-slice prove-decoder-slice-test prove-max-tree-valid prove-max-tree-valid-test \
-	prove-weight-bank prove-weight-bank-test prove-scheduler prove-scheduler-test
+	prove-weight-bank prove-weight-bank-test prove-read-tag-index prove-read-tag-index-test \
+	prove-scheduler prove-scheduler-test
 
-prove-mutants: prove-config-live prove-decoder-slice prove-max-tree-valid prove-weight-bank
+prove-mutants: prove-config-live prove-decoder-slice prove-max-tree-valid prove-weight-bank \
+	prove-read-tag-index
 prove-mutants-test: prove-config-live-test prove-decoder-slice-test prove-max-tree-valid-test \
-	prove-weight-bank-test
+	prove-weight-bank-test prove-read-tag-index-test
 
 # configuration copy, with eqcheck
 # The copy keeps the register's value through reset and eqcheck lets it power up at any value, so
@@ -140,6 +142,65 @@ prove-weight-bank-test:
 		1) echo "prove-weight-bank-test: the copy that writes during a read differs, as it should" ;; \
 		0) echo "prove-weight-bank-test: the copy that writes during a read passed"; exit 1 ;; \
 		*) echo "prove-weight-bank-test: no difference found"; exit 1 ;; \
+	esac
+
+# threshold unit's read tags, with eqcheck
+# Every input of the unit is free, and the context bank's macro stays a box that eqcheck compares
+# at its pins. The gate mapping of the copy leaves x in the unused bits of the shifts that read the
+# unit's arrays, which eqcheck refuses in a candidate. They are tied to 0, which is safe because
+# an x of the reference stays free, so a visible one would fail the check.
+TAGS_RTL := rtl/hsdpcch_threshold_unit.v rtl/hsdpcch_context_bank.v rtl/hsdpcch_sram_256x32.v
+TAGS_LIB = $(filter %/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib,$(LIB_SLOW))
+
+# $(call TAGS_INPUTS,name,change): the original, the copy with the change of mutant_copy.py and
+# the job
+define TAGS_INPUTS
+	@test -n "$(TAGS_LIB)" || { echo "$(1): no library of the context bank's SRAM macro"; exit 1; }
+	@rm -rf $(PROOFS)/$(1) && mkdir -p $(PROOFS)/$(1)/in $(PROOFS)/$(1)/copy
+	python3 $(FORMAL)/mutant_copy.py rtl/hsdpcch_threshold_unit.v \
+		$(PROOFS)/$(1)/copy/hsdpcch_threshold_unit.v $(2)
+	$(SYNTH) ref --top hsdpcch_threshold_unit --lib $(TAGS_LIB) -o $(PROOFS)/$(1)/in/original.v $(TAGS_RTL) \
+		> $(PROOFS)/$(1)/original.log 2>&1 || { tail -n 20 $(PROOFS)/$(1)/original.log; exit 1; }
+	$(SYNTH) ref --top hsdpcch_threshold_unit --lib $(TAGS_LIB) -o $(PROOFS)/$(1)/copy.v \
+		$(PROOFS)/$(1)/copy/hsdpcch_threshold_unit.v $(filter-out rtl/hsdpcch_threshold_unit.v,$(TAGS_RTL)) \
+		> $(PROOFS)/$(1)/copy.log 2>&1 || { tail -n 20 $(PROOFS)/$(1)/copy.log; exit 1; }
+	yosys -q -l $(PROOFS)/$(1)/gates.log -p 'read_verilog -icells $(PROOFS)/$(1)/copy.v; \
+		hierarchy -top hsdpcch_threshold_unit; proc; techmap; setundef -zero; opt_clean; \
+		write_verilog -noattr -noexpr $(PROOFS)/$(1)/in/copy.v'
+	@{ \
+	echo "input_paths:"; \
+	echo "  - ['in/original.v', 'in/original.v.boxes']"; \
+	echo "  - ['in/copy.v', 'in/original.v.boxes']"; \
+	echo "verilog_design1_top: 'hsdpcch_threshold_unit'"; \
+	echo "verilog_design2_top: 'hsdpcch_threshold_unit'"; \
+	echo "liberty_files: ['$(TAGS_LIB)']"; \
+	echo "mode: reset"; \
+	echo "coarse_cells: true"; \
+	echo "fine_cells: both"; \
+	echo "clock: ['clk']"; \
+	echo "reset: {rst_n: 0}"; \
+	echo "reset_cycles: 2"; \
+	echo "control_rule: off"; \
+	echo "threads: $(PROOF_THREADS)"; \
+	echo "budget_wall_s: $(PROOF_BUDGET)"; \
+	echo "report_json: 'check.json'"; \
+	} > $(PROOFS)/$(1)/job.yaml
+endef
+
+# the read tags' indices go on shifting during a flush, as with flush held at 0 in their multiplexer
+prove-read-tag-index:
+	$(call TAGS_INPUTS,read_tag_index,--branch read_tag_index flush 0)
+	@$(call CHECKER_RUN,read_tag_index); exit $$status
+
+# bad input: the indices held in every cycle, so that a read of any place but place 0 never returns
+# Only a difference (exit 1) passes.
+prove-read-tag-index-test:
+	$(call TAGS_INPUTS,read_tag_index_test,--branch read_tag_index flush 1)
+	@$(call CHECKER_RUN,read_tag_index_test); \
+	case $$status in \
+		1) echo "prove-read-tag-index-test: the copy whose tags keep their index differs, as it should" ;; \
+		0) echo "prove-read-tag-index-test: the copy whose tags keep their index passed"; exit 1 ;; \
+		*) echo "prove-read-tag-index-test: no difference found"; exit 1 ;; \
 	esac
 
 # decoder slice, with SymbiYosys
