@@ -98,6 +98,10 @@ D16  ec8d3b5-  global route   +0.010    0.000     -0.040     0         n/a  n/r 
 D16  ec8d3b5-  routed ‖       +0.160    0.000     -0.011     0         0    n/r         handoff_closure.rst
 D17  ec8d3b5-  routed         +0.354    0.000     +0.068     0         0    4.28        handoff_closure.rst
 D18  ec8d3b5   routed         +0.429    0.000     +0.069     0         0    4.28        handoff_closure.rst
+L29  0cc0120   global route   +0.063    0.000     +0.032     0         n/a  n/r         release_1.5.rst
+L29  0cc0120   routed         +0.413    0.000     +0.107     0         0    3.24        release_1.5.rst
+D19  0cc0120   global route   +0.225    0.000     +0.034     0         n/a  n/r         release_1.5.rst
+D19  0cc0120   routed         +0.399    0.000     +0.100     0         0    4.36        release_1.5.rst
 ===  ========  =============  ========  ========  =========  ========  ===  ==========  ==================
 
 \* synthesis estimate of the layout. S1 is ``NUM_SLICES = 4``, S2 ``NUM_SLICES = 2``. Runs up to
