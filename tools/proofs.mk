@@ -152,6 +152,10 @@ prove-weight-bank-test:
 TAGS_RTL := rtl/hsdpcch_threshold_unit.v rtl/hsdpcch_context_bank.v rtl/hsdpcch_sram_256x32.v
 TAGS_LIB = $(filter %/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib,$(LIB_SLOW))
 
+# the unit at the level's slice count: both the original and the copy take it as their default
+TAGS_SLICES = $(if $(filter hsdpcch4,$(LEVEL)),4,2)
+TAGS_DEFAULT = sed -i 's/^\( *parameter NUM_SLICES = \)2$$/\1$(TAGS_SLICES)/'
+
 # $(call TAGS_INPUTS,name,change): the original, the copy with the change of mutant_copy.py and
 # the job
 define TAGS_INPUTS
@@ -159,7 +163,12 @@ define TAGS_INPUTS
 	@rm -rf $(PROOFS)/$(1) && mkdir -p $(PROOFS)/$(1)/in $(PROOFS)/$(1)/copy
 	python3 $(FORMAL)/mutant_copy.py rtl/hsdpcch_threshold_unit.v \
 		$(PROOFS)/$(1)/copy/hsdpcch_threshold_unit.v $(2)
-	$(SYNTH) ref --top hsdpcch_threshold_unit --lib $(TAGS_LIB) -o $(PROOFS)/$(1)/in/original.v $(TAGS_RTL) \
+	mkdir -p $(PROOFS)/$(1)/original && cp rtl/hsdpcch_threshold_unit.v $(PROOFS)/$(1)/original/
+	$(TAGS_DEFAULT) $(PROOFS)/$(1)/original/hsdpcch_threshold_unit.v $(PROOFS)/$(1)/copy/hsdpcch_threshold_unit.v
+	grep -q '^ *parameter NUM_SLICES = $(TAGS_SLICES)$$' $(PROOFS)/$(1)/original/hsdpcch_threshold_unit.v \
+		|| { echo "$(1): the unit's slice count was not set to $(TAGS_SLICES)"; exit 1; }
+	$(SYNTH) ref --top hsdpcch_threshold_unit --lib $(TAGS_LIB) -o $(PROOFS)/$(1)/in/original.v \
+		$(PROOFS)/$(1)/original/hsdpcch_threshold_unit.v $(filter-out rtl/hsdpcch_threshold_unit.v,$(TAGS_RTL)) \
 		> $(PROOFS)/$(1)/original.log 2>&1 || { tail -n 20 $(PROOFS)/$(1)/original.log; exit 1; }
 	$(SYNTH) ref --top hsdpcch_threshold_unit --lib $(TAGS_LIB) -o $(PROOFS)/$(1)/copy.v \
 		$(PROOFS)/$(1)/copy/hsdpcch_threshold_unit.v $(filter-out rtl/hsdpcch_threshold_unit.v,$(TAGS_RTL)) \
