@@ -1,7 +1,9 @@
 name,figure,value
+hsdpcch,bench_ack_boundary_cycles,665
 hsdpcch,bench_ack_latency_cycles,26
 hsdpcch,bench_clear_cycles,2085
 hsdpcch,bench_cqi_latency_cycles,59
+hsdpcch,bench_cqi_type1_boundary_cycles,797
 hsdpcch,cell_area_um2,2.16796e+06
 hsdpcch,core_area_um2,4.88115e+06
 hsdpcch,die_area_um2,4.9802e+06
