@@ -17,9 +17,11 @@ hsdpcch,setup_slack_ns,0.412754
 hsdpcch,synth_cells,106505
 hsdpcch,timed_endpoints,78894
 hsdpcch,wire_length_um,8.57083e+06
+hsdpcch4,bench_ack_boundary_cycles,665
 hsdpcch4,bench_ack_latency_cycles,26
 hsdpcch4,bench_clear_cycles,1073
 hsdpcch4,bench_cqi_latency_cycles,59
+hsdpcch4,bench_cqi_type1_boundary_cycles,797
 hsdpcch4,cell_area_um2,3.28904e+06
 hsdpcch4,core_area_um2,6.57033e+06
 hsdpcch4,die_area_um2,6.68519e+06
