@@ -8,10 +8,11 @@ supply enters through the block's TopMetal1 straps, and the chip may route over 
 TopMetal2 only. The function is specified in *HS-DPCCH detector block specification*, and the
 ports, handshakes and configuration fields in *HS-DPCCH detector ports and registers*.
 
-Figures taken from the layout are those of run L21 (release 1.1, with spare cells) in
-``build/hsdpcch``, signed off by sign-off run F5, where no other run is named. Figures that name
-run L18 (release 1.0, commit 11b2e8f) come from that layout and were not measured again on L21.
-In L21 the routed block meets setup by 0.061 ns at the slow corner (1.08 V, 125 C) and hold by 0.107 ns at the fast corner (1.32 V, -40 C) in functional mode, on
+Release 1.5 is built from commit 0cc0120. Figures taken from the layout are those of run L29 in
+``build/hsdpcch`` and, for the four-slice derivative, of run D19 in ``build/hsdpcch4``, each
+judged by its release run (section Open items). A figure of an older run that was not measured
+again names that run. In L29 the routed block meets setup by 0.413 ns at the slow corner
+(1.08 V, 125 C) and hold by 0.107 ns at the fast corner (1.32 V, -40 C) in functional mode, on
 extracted parasitics with 5% OCV, and the router left no violation.
 
 Outline and pins
@@ -112,27 +113,28 @@ clock pin on the routed layout with each corner's parasitics. These are the figu
 ==========  ===========  ===========
 Clock       Slow         Fast
 ==========  ===========  ===========
-clk_core    1.782 ns     0.806 ns
-clk_ring    1.087 ns     0.533 ns
+clk_core    1.728 ns     0.763 ns
+clk_ring    1.210 ns     0.553 ns
 ==========  ===========  ===========
 
 The chip's clock tree must take each clock pin as one sink whose insertion delay is the mean
 arrival above, so that the block's registers see the clock edge together with the chip
 registers that exchange data with them. The port budgets assume this alignment, and every
 skew that the chip leaves between those registers and the block's mean arrival is taken out of
-them. The clk_core figure differs by 0.976 ns between the corners, so the chip's branch to the
+them. The clk_core figure differs by 0.965 ns between the corners, so the chip's branch to the
 pin should scale between corners as a tree of the kit's buffers does, and any remaining
 mismatch at either corner also comes out of the budgets. The ring's budgets leave clk_ring far
 more room.
 
 The twelve SRAM clock pins hang on a branch of their own, with four delay buffers at its root,
 which reaches them ahead of the registers so that the read data reach the capture flops in
-time. In run L18, after the tree, on placement parasitics, the branch led the mean register
-arrival by 0.453 ns at slow (0.430 to 0.464 ns over the macros) and 0.185 ns at fast (0.143 to
-0.202 ns). The lead is part of the block's own timing, and the chip's tree must not balance against it.
-In L18's timing with the OCV derate, the clk_core arrival at slow spreads from 0.575 ns
-at the earliest SRAM clock pin to 2.092 ns at the latest register. The timing views carry only
-an earliest and a latest arrival, and neither is the figure to balance to.
+time. After the tree, on placement parasitics, the branch leads the mean register arrival by
+0.398 ns at slow (0.370 to 0.414 ns over the macros) and 0.160 ns at fast (0.138 to 0.171 ns).
+The lead is part of the block's own timing, and the chip's tree must not balance against it.
+In the final timing with the OCV derate, the clk_core arrival spreads from 0.560 ns at the
+earliest SRAM clock pin (fast corner) to 2.038 ns at the latest register (slow corner). The
+timing views carry only an earliest and a latest arrival, and neither is the figure to balance
+to.
 
 Resets
 ------
@@ -174,7 +176,7 @@ high, R takes ``{ring_data_in, R[1295:1]}``, and ``ring_data_out`` shows R[0], s
 content leaves as the new enters. The field layout of R is given in *HS-DPCCH detector ports
 and registers*, section Configuration ring. A rising edge of ``ring_update``, sampled by
 clk_ring, copies the whole of R into the live configuration in clk_core, in one cycle, at most
-25.77 ns after the clk_ring edge that samples it, both edges taken at the block's clock pins and
+25.83 ns after the clk_ring edge that samples it, both edges taken at the block's clock pins and
 both clock trees at the same corner.
 
 A full load takes 64.8 us. The ring pins have the ring's port budget (section Hand-off
@@ -239,28 +241,28 @@ A block strap collects 9 mA (36 mA allowed). Fed at its two ends alone it would 
 block's drop lies in its Metal1 rails and vias. A macro draws at most 9 mA, shared by at least
 two Metal5 pairs.
 
-On the layout of run L21, sign-off run F5 measured 69.6 mW on the testbench's workload at the
-typical corner (1.2 V, 25 C). On L18, sign-off run F4 measured 69.1 mW, of which 6.3 mW in the
-SRAMs and 18.4 mW in the clock network. At the power of L21:
+On the layout of run L29, the release run measured 75.6 mW on the testbench's workload at the
+typical corner (1.2 V, 25 C), of which 6.3 mW in the SRAMs and 20.0 mW in the clock network. At
+that power, with the segment currents of the feed at the crossings:
 
 =====================================  ====================  ====================
 Figure                                 ``VDD``               ``VSS``
 =====================================  ====================  ====================
-worst drop, fed at the 372 crossings   0.93 mV (0.078%)      1.02 mV (0.085%)
-worst drop, fed along the straps       0.92 mV (0.076%)      1.01 mV (0.084%)
-worst Metal1 rail segment              0.143 of the limit    0.126 of the limit
-worst via, Via1 to TopVia1             0.022 of the limit    0.023 of the limit
+worst drop, fed at the 372 crossings   1.68 mV (0.140%)      1.01 mV (0.084%)
+worst drop, fed along the straps       1.62 mV (0.135%)      0.99 mV (0.082%)
+worst Metal1 rail segment              0.135 of the limit    0.136 of the limit
+worst via, Via1 to TopVia1             0.022 of the limit    0.022 of the limit
 worst Metal5 segment                   0.005 of the limit    0.005 of the limit
-worst TopMetal1 segment                0.008 of the limit    0.008 of the limit
+worst TopMetal1 segment                0.008 of the limit    0.009 of the limit
 =====================================  ====================  ====================
 
-The drop scales with power, so at the 300 mW budget it stays near 0.4%, within the block's
+The drop scales with power, so at the 300 mW budget it stays near 0.6%, within the block's
 share. Glitch power is not counted.
 
 Routing over the block
 ----------------------
 
-The abstract obstructs Metal1 to TopMetal1 over the whole outline, and the GDS of L21 holds no
+The abstract obstructs Metal1 to TopMetal1 over the whole outline, and the GDS of L29 holds no
 TopMetal2 shape (the script of ``make check-topmetal2``). The chip may route over the block on
 TopMetal2 only. It reaches the signal pins at the edges and the supply straps through TopVia2,
 and places no TopVia2 on the block except onto a supply strap of the same net.
@@ -288,20 +290,21 @@ Layer        GDS      ``hsdpcch`` shapes   ``hsdpcch4`` shapes  kit's global bou
 ===========  =======  ===================  ===================  ===================
 Activ        1/22     3,156                none                 35 to 55% (AFil.g,
                                                                 AFil.g1)
-Metal1       8/22     87,589               117,941              35 to 60% (M1.j, M1.k)
-Metal2       10/22    192,958              258,860              35 to 60%
-Metal3       30/22    119,183              152,536              35 to 60%
-Metal4       50/22    154,032              187,763              35 to 60%
-Metal5       67/22    193,824              262,881              35 to 60%
-TopMetal1    126/22   17,186               23,916               25 to 70% (TM1.c,
+Metal1       8/22     85,176               117,941              35 to 60% (M1.j, M1.k)
+Metal2       10/22    190,760              258,860              35 to 60%
+Metal3       30/22    108,941              152,536              35 to 60%
+Metal4       50/22    148,076              187,763              35 to 60%
+Metal5       67/22    184,087              262,881              35 to 60%
+TopMetal1    126/22   17,641               23,916               25 to 70% (TM1.c,
                                                                 TM1.d)
 ===========  =======  ===================  ===================  ===================
 
-The densities before and after fill, beside the kit's bounds, are in the README; every density
-rule of Activ, GatPoly, Metal1 to Metal5 and TopMetal1, global and in windows, passes on both
-levels (``make check-density``). TopMetal2 is at 0%, so the kit's TM2.c (25% at least over the
-chip) fails on the block alone; it is the chip's to meet, with its straps, routing and fill
-(section Routing over the block).
+The densities before and after fill, beside the kit's bounds, are in the README. Every density
+rule of Activ, GatPoly, Metal1 to Metal5 and TopMetal1, global and in windows, passed on both
+levels of release 1.4 (``make check-density`` on runs L24 and D12), and the check was not run on
+L29 and D19. TopMetal2 is at 0%, so the kit's TM2.c (25% at least over the chip) fails on the
+block alone; it is the chip's to meet, with its straps, routing and fill (section Routing over
+the block).
 
 The chip keeps its own fill off the block with the kit's no-fill layers, one rectangle over the
 block's outline on each of Metal1 to Metal5 and TopMetal1, datatype 23 (8/23, 10/23, 30/23,
@@ -320,8 +323,9 @@ GatPoly's (GFil.i).
 Timing with the fill in place is signed off on a copy of the final DEF in which the fill is
 special wiring of the ground net, since sign-off's extraction leaves a DEF's fill out
 (``signoff/pending``, row ``fill-extraction``). Its SPEF files are handed over beside those of
-the layout without fill (section Hand-off views). Hold binds with the fill, setup without it
-on the block and with it on the derivative.
+the layout without fill (section Hand-off views). Setup and hold both bind with the fill. The
+final timing of L29 with the fill as ground reads setup +0.265 ns at slow and hold +0.072 ns at
+fast. ``make check-fill-timing`` was not run on L29.
 
 Scan
 ----
@@ -341,24 +345,23 @@ opens every clock gate. Inside the block ``scan_en`` reaches every flop and cloc
 whole test. The hand-off constraints time these two modes only. Capture with ``scan_mode`` = 1
 and ``scan_en`` = 0 is not constrained.
 
-The eight chains hold all 17,393 flops:
+The eight chains hold all 18,179 flops:
 
 ================  ==========  ==========  ==================================
 Chain n           Clock       Registers   Ports
 ================  ==========  ==========  ==================================
 0                 clk_ring    1,302       ``scan_in[n]``, ``scan_out[n]``
-1 and 4           clk_core    2,298       ``scan_in[n]``, ``scan_out[n]``
-2, 3, 5, 6, 7     clk_core    2,299       ``scan_in[n]``, ``scan_out[n]``
+1 to 7            clk_core    2,411       ``scan_in[n]``, ``scan_out[n]``
 ================  ==========  ==========  ==================================
 
 Chain 0 holds every clk_ring flop, so no chain crosses between the clocks and none needs a
 lockup latch. A full load takes as many shift cycles as the longest chain has registers
-(91.96 us). Each chain ends on a register with an asynchronous reset that is not the first
+(96.44 us). Each chain ends on a register with an asynchronous reset that is not the first
 stage of a synchronizer, so every ``scan_out`` bit is known after reset. The order of the flops in each
 chain is the stitching record ``build/hsdpcch/scan_chains.txt``, and
 ``build/hsdpcch/reports/scan_chains.rpt`` summarizes it.
 
-In shift mode at 40 ns, sign-off run F5 measured a setup slack of 3.15 ns at the slow corner
+In shift mode at 40 ns, the release run measured a setup slack of 1.887 ns at the slow corner
 and a hold slack of 0.107 ns at the fast corner.
 
 BIST
@@ -398,7 +401,7 @@ layout                  ``final.gds``, with the metal   one top cell, of the LEF
 abstract                ``final.lef``                   170 signal pins, equal to the netlist's
                                                         ports in name and direction, each on its
                                                         edge, and both supply pins
-netlist                 ``final.v``                     121,510 instances, read with the func
+netlist                 ``final.v``                     125,490 instances, read with the func
                                                         constraints and slow parasitics and with the
                                                         shift constraints and fast parasitics,
                                                         every driver with a load annotated
@@ -422,7 +425,7 @@ spare cells             ``spare_cells.txt``             not read, the list of sp
 
 The slice placement script puts the capture, lane and transform registers at their sites
 before global placement, and is needed only to place the block again from its netlist. The
-routed displacement report is the result it reached in L21.
+routed displacement report is the result it reached in L29.
 
 The budget check builds a bare top with one port for each pin, reads one corner's Liberty view,
 and propagates each clock through bare wires to the block's clock pin. The port budgets are
@@ -433,24 +436,23 @@ output leaves the budget before the next edge for the path outside. The minimum 
 inputs and 0 for outputs, and the uncertainty is that of the block's timing. Inputs are driven
 by ``sg13g2_buf_4``, and outputs carry 10 fF (20 fF on ``res_*``). The block's instance carries
 the chip's derate (Timing view corners and derate). The smallest slack of each group on the
-layout of run L21, from ``build/hsdpcch/reports/handoff_check.rpt`` of ``make handoff`` at the
-commit that added the derate to the check:
+layout of run L29, from ``build/hsdpcch/reports/handoff_check.rpt`` of ``make handoff``:
 
 ==========  ===========================  ===========================
 Group       Slow                         Fast
 ==========  ===========================  ===========================
-``fin_*``   0.582 ns, ``fin_valid``      0.264 ns, ``fin_valid``
-            hold                         hold
-``wgt_*``   0.544 ns, ``wgt_data[45]``   0.228 ns, ``wgt_data[45]``
-            hold                         hold
-``res_*``   0.595 ns, ``res_data[16]``   0.216 ns, ``res_data[16]``
+``fin_*``   0.559 ns, ``fin_valid``      0.215 ns, ``fin_ready``
+            hold                         early
+``wgt_*``   0.488 ns, ``wgt_data[17]``   0.200 ns, ``wgt_ready``
+            hold                         early
+``res_*``   0.523 ns, ``res_data[24]``   0.177 ns, ``res_data[24]``
             early                        early
-``ring_*``  1.387 ns, ``ring_shift``     0.572 ns, ``ring_shift``
+``ring_*``  0.367 ns, ``ring_update``    0.176 ns, ``ring_update``
             hold                         hold
-``bist_*``  0.642 ns, ``bist_start``     0.373 ns, ``bist_fail``
-            setup                        early
-``scan_*``  0.485 ns, ``scan_in[1]``     0.181 ns, ``scan_in[1]``
+``bist_*``  0.745 ns, ``bist_start``     0.327 ns, ``bist_start``
             hold                         hold
+``scan_*``  0.303 ns, ``scan_in[0]``     0.127 ns, ``scan_out[0]``
+            hold                         early
 ==========  ===========================  ===========================
 
 All 164 budgeted pins pass at both corners. ``scan_en`` and ``scan_mode`` are held by the
@@ -490,19 +492,17 @@ with the largest difference of each kind, view minus netlist:
 ======  ===========================  ===========================
 Check   Slow                         Fast
 ======  ===========================  ===========================
-late    -0.004 ns, ``bist_done``     -0.002 ns, ``bist_done``
-early   +0.002 ns, ``scan_out[5]``   +0.001 ns, ``bist_done``
-setup   +0.003 ns, ``scan_in[7]``    +0.001 ns, ``scan_in[5]``
-hold    -0.039 ns, ``ring_shift``    -0.023 ns, ``ring_shift``
+late    -0.003 ns, ``bist_fail``     -0.001 ns, ``scan_out[4]``
+early   +0.001 ns, ``wgt_ready``     +0.001 ns, ``scan_out[5]``
+setup   +0.002 ns, ``scan_in[5]``    -0.001 ns, ``fin_valid``
+hold    +0.003 ns, ``bist_start``    +0.002 ns, ``fin_valid``
 ======  ===========================  ===========================
 
-The clock-to-output and setup slacks agree within 4 ps. The views' hold arcs are up to 0.014 ns
-tighter than the netlist at slow, and 0.039 ns on ``ring_shift``, the shift enable
-of the configuration ring (0.023 ns at fast). The same check on a fast view that holds the slow
-view's delays, as a view written with both corners loaded in one session holds the slow
-clock-to-output, finds all 328 slacks out of bounds, the early slacks of all 46 outputs
-optimistic by up to 2.07 ns (``make handoff-test``; on the derivative 310 of 328, and up to
-2.18 ns).
+Every slack of the views agrees with the netlist within 3 ps. The same check on a fast view that
+holds the slow view's delays, as a view written with both corners loaded in one session holds
+the slow clock-to-output, found all 328 slacks out of bounds on run L21, the early slacks of all
+46 outputs optimistic by up to 2.07 ns (``make handoff-test``, not run again on L29; on the
+derivative's run D9, 310 of 328, and up to 2.18 ns).
 
 Several views are estimates or were checked only in part:
 
@@ -518,7 +518,7 @@ Several views are estimates or were checked only in part:
   clock arrival is taken on the same parasitics.
 * The GDS is compared with the abstract only by its top cell name and outline. Its DRC and LVS,
   the equivalence of ``final.v`` with the RTL and the scan shift simulation are those of
-  sign-off run F5 and ``make signoff`` on L21.
+  the release run on L29.
 * The SDC files are the block's own constraints. They keep the OCV derate, and their port
   delays refer to the clock pin of a register inside the block at the mean arrival, so they fit
   the block's netlist and not a top.
@@ -595,8 +595,9 @@ Setup slack (ns)    Farthest spare group (um)
 0.61                120, the groups' reach
 ==================  ==========================
 
-The groups beside the combine scheduler stand within 35 um of its worst endpoints
-(``spare_cells.rpt``), which the scheduler's paths at +0.32 ns and more can use.
+Three groups are placed beside the 20 worst endpoints of the combine scheduler, each endpoint
+within 35 um of its group at placement. In L29 the scheduler's worst path has +0.413 ns at
+slow, and +0.301 ns with the fill as ground, which buys a spare within 29 um.
 
 ``make refill-trial`` carries the procedure out once on a copy of the block, with
 ``signoff/hsdpcch_refill_trial.toml`` as the changed block's configuration: one spare inverter's
@@ -659,8 +660,14 @@ and carry the block's derate in the same way (Timing view corners and derate).
 Open items
 ----------
 
-The layout of run L21 is signed off: sign-off run F5 ended in SIGNOFF PASS, and the project's
-own checks passed on it. Each open item of the design has its row in ``signoff/pending``:
+The release run of L29 passed every check of the design and the layout, DRC and LVS of the
+filled GDS among them, and the project's own layout checks passed in it as the clean references
+of its faults. It ended in SIGNOFF FAIL on two checks of the sign-off set-up. The fault
+``grid_feed_one_strap`` could not build the testbench in its copy of the project, so the feed
+check stopped before it judged the faulty grid and was not seen to fail on it. The record check
+found two bench figures (``bench_ack_boundary_cycles`` and ``bench_cqi_type1_boundary_cycles``)
+that ``runs/signoff.csv`` does not list. Each open item of the design has its row in
+``signoff/pending``:
 
 =========================  ===================================================================
 Row                        Item
@@ -672,10 +679,13 @@ Row                        Item
 ``codes-cqi-basis``        The (20,10) basis of the CQI/PCI code is unchecked against 3GPP TS
                            25.212, so CQI types 1 and 2 may decode wrongly. Type 0 uses only
                            the typed-in (20,5) basis.
-``mutant-survivors``       Two mutants survive the bench within the bars: the second stage of
-                           the core's toggle synchronizer and slice 1's CQI type register, each
-                           without its reset. ``make prove-mutants`` proves that neither can
-                           change an output from reset, so no test can catch them.
+``mutant-survivors``       Four mutants of the block survive the bench within the bars: the
+                           second stage of the core's toggle synchronizer and slice 1's CQI
+                           type register, each without its reset, the weight bank's read
+                           guard on its SRAM write enable held at 1, and the flush held at 0
+                           as the condition of the threshold unit's read tag indices. ``make
+                           prove-mutants`` proves that none can change an output from reset,
+                           so no test can catch them.
 TM2.c of each level        TopMetal2 density, 0% on the level alone against the 25% of TM2.c
                            (rows ``hsdpcch_density:drc:rule/TM2.c`` and
                            ``hsdpcch4_density:drc:rule/TM2.c``). Only the chip can meet it

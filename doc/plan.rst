@@ -343,14 +343,15 @@ clk_ring    20 MHz (50 ns)            the 1296-bit configuration ring and its up
 The two clocks are asynchronous. The only crossings are the update toggle and the ring
 reset, each through two flops, and the ring contents, which are copied only after the toggle
 has been synchronized. The ring is still from the clk_ring edge before the update until at
-least two clk_ring cycles after it. The core copies it at most 25.77 ns after the update edge,
+least two clk_ring cycles after it. The core copies it at most 25.83 ns after the update edge,
 both edges taken at the clock pins. At the registers the copy comes at most four core periods
 (26.04 ns) after the toggle's clk_ring edge, made up of the 6.51 ns crossing bound, one period
 to the first clk_core edge that samples the new toggle surely, and one period each for the
 second synchronizer stage and the load. An earlier edge that catches the change may resolve late
-to either value, which does not delay the copy further. At the pins the 0.273 ns by which the
-clk_core tree is later than the clk_ring tree at fast (0.695 ns at slow) comes off, both trees
-being taken at the same corner. The ring is therefore still from at least 50 ns before the
+to either value, which does not delay the copy further. At the pins the amount by which the
+clk_core tree is later than the clk_ring tree comes off, both trees being taken at the same
+corner. With the mean arrivals of L29 it is 0.518 ns at slow and 0.210 ns at fast, so the fast
+corner binds. The ring is therefore still from at least 50 ns before the
 earliest copy to at least 73 ns after the latest one, and the crossing paths only need a delay
 bound of one core period, which the constraints set. The live configuration registers are loaded
 in one clk_core cycle.
