@@ -290,12 +290,12 @@ Layer        GDS      ``hsdpcch`` shapes   ``hsdpcch4`` shapes  kit's global bou
 ===========  =======  ===================  ===================  ===================
 Activ        1/22     3,156                none                 35 to 55% (AFil.g,
                                                                 AFil.g1)
-Metal1       8/22     85,176               117,941              35 to 60% (M1.j, M1.k)
-Metal2       10/22    190,760              258,860              35 to 60%
-Metal3       30/22    108,941              152,536              35 to 60%
-Metal4       50/22    148,076              187,763              35 to 60%
-Metal5       67/22    184,087              262,881              35 to 60%
-TopMetal1    126/22   17,641               23,916               25 to 70% (TM1.c,
+Metal1       8/22     85,176               113,967              35 to 60% (M1.j, M1.k)
+Metal2       10/22    190,760              259,905              35 to 60%
+Metal3       30/22    108,941              141,711              35 to 60%
+Metal4       50/22    148,076              190,024              35 to 60%
+Metal5       67/22    184,087              264,300              35 to 60%
+TopMetal1    126/22   17,641               26,388               25 to 70% (TM1.c,
                                                                 TM1.d)
 ===========  =======  ===================  ===================  ===================
 
@@ -323,9 +323,10 @@ GatPoly's (GFil.i).
 Timing with the fill in place is signed off on a copy of the final DEF in which the fill is
 special wiring of the ground net, since sign-off's extraction leaves a DEF's fill out
 (``signoff/pending``, row ``fill-extraction``). Its SPEF files are handed over beside those of
-the layout without fill (section Hand-off views). Setup and hold both bind with the fill. The
-final timing of L29 with the fill as ground reads setup +0.265 ns at slow and hold +0.072 ns at
-fast. ``make check-fill-timing`` was not run on L29.
+the layout without fill (section Hand-off views). Setup and hold both bind with the fill on both
+levels. The final timing with the fill as ground reads setup +0.265 ns on L29 and +0.323 ns on
+D19 at slow, and hold +0.072 ns and +0.087 ns at fast. ``make check-fill-timing`` was not run on
+L29.
 
 Scan
 ----
@@ -615,9 +616,9 @@ Four-slice derivative
 ``hsdpcch4`` is the same block with four decoder slices, for a chip that must clear 128 users
 ending on one boundary in about 1,100 cycles (1,073 in the bench, against 2,085 with two). It
 is built from the same RTL and flow (``make LEVEL=hsdpcch4``, views in
-``build/hsdpcch4/handoff``) and has the block's ports, pins, clocks, modes, port budgets,
-supply layers and latencies, so a chip can take either. Figures are those of layout run D9,
-signed off by run F7 and rebuilt by release 1.2 (``runs/four_slices.rst``).
+``build/hsdpcch4/handoff``) and has the block's ports, pins, clocks, modes, port budgets and
+supply layers, so a chip can take either. Figures are those of layout run D19, judged by its
+release run (section Open items).
 
 ======================================  ==============================  ==============================
 Item                                    ``hsdpcch``                     ``hsdpcch4``
@@ -626,12 +627,12 @@ decoder slices                          2                               4
 die                                     2,815.20 x 1,769.04 um          3,263.04 x 2,048.76 um
                                         (4.980 mm2)                     (6.685 mm2)
 core origin                             (10.08, 11.34) um               (10.08, 11.34) um
-cells routed, spares included           121,498                         181,932
-spare groups                            187 (2,431 cells)               275 (3,575 cells)
-setup, slow, func                       +0.061 ns                       +0.099 ns
-hold, fast, func                        +0.107 ns                       +0.106 ns
-smallest port-budget slack              0.181 ns                        0.149 ns (``scan_in[0]``
-                                                                        hold, fast)
+cells routed, spares included           125,478                         189,350
+spare groups                            187 (2,431 cells)               286 (3,718 cells)
+setup, slow, func                       +0.413 ns                       +0.400 ns
+hold, fast, func                        +0.107 ns                       +0.101 ns
+smallest port-budget slack              0.127 ns (``scan_out[0]``       0.128 ns (``scan_out[0]``
+                                        early, fast)                    early, fast)
 clearance of a full boundary            2,085 cycles                    1,073 cycles
 ======================================  ==============================  ==============================
 
@@ -645,17 +646,18 @@ What differs for the chip:
 * The supply straps. The TopMetal1 straps keep their pitch over the larger die, so the derivative
   has 36 straps for each rail; the chip's TopMetal2 straps cross them at 504 VDD and 468 VSS
   points (``signoff/hsdpcch4_feed_points.toml``).
+* The clock arrivals. The chip balances to the derivative's own mean arrivals, clk_core
+  1.947 ns and clk_ring 1.352 ns at slow, 0.872 ns and 0.608 ns at fast. With these the ring
+  copy comes at most 25.78 ns after its clk_ring edge, within the block's bound.
 * The views. The hand-off holds the same views, of the same names (the top module is
   ``hsdpcch`` in both), so a chip takes one level's folder, not both.
-* The spare cells. Groups stand farther from the cells of the paths that bind: the farthest
-  logic cell is 224 um from a group, 157 um at the 99th percentile (``spare_cells.txt``).
 
 The budget check of the derivative's views passed at both corners for all 164 budgeted pins,
 with the chip's derate on the block. Each view agreed with the derivative's netlist at its
-corner: clock-to-output and setup slacks within 3 ps, hold slacks up to 0.032 ns tighter in the
-view (``wgt_valid``, slow; 0.012 ns at fast). The Liberty views, SPEF, SDC and clock arrival files
-are written as for the block (section Hand-off views), with the same limits on what they hold,
-and carry the block's derate in the same way (Timing view corners and derate).
+corner within 5 ps, the largest gap being the late slack of ``ring_data_out`` at slow. The
+Liberty views, SPEF, SDC and clock arrival files are written as for the block (section Hand-off
+views), with the same limits on what they hold, and carry the block's derate in the same way
+(Timing view corners and derate).
 
 Open items
 ----------
