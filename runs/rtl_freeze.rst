@@ -60,16 +60,19 @@ f217ffe  a start is judged with the enable read      ``test=activation``: a posi
          with its offset, and a drop of its user      of the old offset one or two edges before
          before the bank write cancels it             the copy activated its user under the new
                                                       offset (``runs/activation_copy.rst``)
+613736c  four context places a slice, one for each   ``test=throughput``: two slices cleared
+         job it holds, so that the places no longer   the slot 0 boundary of 128 users in 758
+         hold back its intake; the hub sends the      cycles and the CQI type 1 boundary in
+         place with the job                           921, against about 670 and 800 at the
+                                                      bank port (``runs/slice_intake.rst``)
 =======  ===========================================  ==========================================
 
-Each change keeps every latency: the bench measured a lone HARQ-ACK at 26 cycles, a lone
-CQI/PCI job at 59 and the clearance of the block at 2,085 cycles after it, and
-``make prove-scheduler`` proves by induction over the writer and the scheduler that each
-registered request equals the request of the present state for every user that is not dropped.
-The live copy change keeps them too, and the bench passes at both levels
-(``runs/ring_reset_copy.rst``).
-The first-decision change keeps them too, with the same clearance of 2,085 cycles, and the proof
-still passes on the scheduler with its three mark registers.
+Each change keeps every latency: the bench measures a lone HARQ-ACK at 26 cycles and a lone
+CQI/PCI job at 59, and the block clears 128 users of CQI type 2 in 2,085 cycles. The slice intake
+change takes the slot 0 and CQI type 1 boundaries of two slices to 665 and 797 cycles. ``make
+prove-scheduler`` proves by induction over the writer and the scheduler that each registered
+request equals the request of the present state for every user that is not dropped, with the
+scheduler's first-decision marks and late-write flags in place.
 
 Outline
 -------
