@@ -56,11 +56,11 @@ ff688b5  the scheduler's arbiters read requests       release 1.3 sign-off path 
          word between the post and the write-back     after the pick, and next sub-frame
          cancels that write-back                      results decoded from soft values without
                                                       a mark (``runs/late_writes.rst``)
-f217ffe  a start is judged with the enable read      ``test=activation``: a position 0 beat
+f217ffe  a start is judged with the enable read       ``test=activation``: a position 0 beat
          with its offset, and a drop of its user      of the old offset one or two edges before
          before the bank write cancels it             the copy activated its user under the new
                                                       offset (``runs/activation_copy.rst``)
-613736c  four context places a slice, one for each   ``test=throughput``: two slices cleared
+613736c  four context places a slice, one for each    ``test=throughput``: two slices cleared
          job it holds, so that the places no longer   the slot 0 boundary of 128 users in 758
          hold back its intake; the hub sends the      cycles and the CQI type 1 boundary in
          place with the job                           921, against about 670 and 800 at the
