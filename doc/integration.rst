@@ -9,8 +9,9 @@ TopMetal2 only. The function is specified in *HS-DPCCH detector block specificat
 ports, handshakes and configuration fields in *HS-DPCCH detector ports and registers*.
 
 Release 1.5 is built from commit 0cc0120. Figures taken from the layout are those of run L29 in
-``build/hsdpcch`` and, for the four-slice derivative, of run D19 in ``build/hsdpcch4``, each
-judged by its release run (section Open items). A figure of an older run that was not measured
+``build/hsdpcch`` and, for the four-slice derivative, of run D19 in ``build/hsdpcch4``. L29 is
+signed off by the release run of release 1.5; D19 passed the record run of its timing, routing and
+power groups and the hand-off check, and its release run has not been made (section Open items). A figure of an older run that was not measured
 again names that run. In L29 the routed block meets setup by 0.413 ns at the slow corner
 (1.08 V, 125 C) and hold by 0.107 ns at the fast corner (1.32 V, -40 C) in functional mode, on
 extracted parasitics with 5% OCV, and the router left no violation.
@@ -662,13 +663,10 @@ views), with the same limits on what they hold, and carry the block's derate in 
 Open items
 ----------
 
-The release run of L29 passed every check of the design and the layout, DRC and LVS of the
-filled GDS among them, and the project's own layout checks passed in it as the clean references
-of its faults. It ended in SIGNOFF FAIL on two checks of the sign-off set-up. The fault
-``grid_feed_one_strap`` could not build the testbench in its copy of the project, so the feed
-check stopped before it judged the faulty grid and was not seen to fail on it. The record check
-found two bench figures (``bench_ack_boundary_cycles`` and ``bench_cqi_type1_boundary_cycles``)
-that ``runs/signoff.csv`` does not list. Each open item of the design has its row in
+The release run of L29 ended in SIGNOFF PASS with all 31 checks that apply, DRC and LVS of the
+filled GDS among them (``runs/release_1.5.rst``). The derivative's release run, its density run
+and the drop at the chip's crossings on L29 (``make check-grid-feed``) were not finished in this
+release; on D19 the project's density script reads 34.28% of Metal3, under the kit's 35%. Each open item of the design has its row in
 ``signoff/pending``:
 
 =========================  ===================================================================
