@@ -10,11 +10,12 @@ ports, handshakes and configuration fields in *HS-DPCCH detector ports and regis
 
 Release 1.5 is built from commit 0cc0120. Figures taken from the layout are those of run L29 in
 ``build/hsdpcch`` and, for the four-slice derivative, of run D19 in ``build/hsdpcch4``. L29 is
-signed off by the release run of release 1.5; D19 passed the record run of its timing, routing and
-power groups and the hand-off check, and its release run has not been made (section Open items). A figure of an older run that was not measured
-again names that run. In L29 the routed block meets setup by 0.413 ns at the slow corner
-(1.08 V, 125 C) and hold by 0.107 ns at the fast corner (1.32 V, -40 C) in functional mode, on
-extracted parasitics with 5% OCV, and the router left no violation.
+signed off by the release run of release 1.5. D19 passed the record run of its timing, routing
+and power groups and the hand-off check, and its release run has not been made (section Open
+items). A figure of an older run that was not measured again names that run. In L29 the routed
+block meets setup by 0.413 ns at the slow corner (1.08 V, 125 C) and hold by 0.107 ns at the fast
+corner (1.32 V, -40 C) in functional mode, on extracted parasitics with 5% OCV, and the router
+left no violation.
 
 Outline and pins
 ----------------
@@ -301,33 +302,32 @@ TopMetal1    126/22   17,641               26,388               25 to 70% (TM1.c
 ===========  =======  ===================  ===================  ===================
 
 The densities before and after fill, beside the kit's bounds, are in the README. Every density
-rule of Activ, GatPoly, Metal1 to Metal5 and TopMetal1, global and in windows, passed on both
-levels of release 1.4 (``make check-density`` on runs L24 and D12), and the check was not run on
-L29 and D19. TopMetal2 is at 0%, so the kit's TM2.c (25% at least over the chip) fails on the
-block alone; it is the chip's to meet, with its straps, routing and fill (section Routing over
-the block).
+rule of Activ, GatPoly, Metal1 to Metal5 and TopMetal1, global and in windows, passes on L29
+(``make check-density``). The check was not run on D19, whose Metal3 is under the kit's minimum by
+the project's density script (section Open items). TopMetal2 is at 0%, so the kit's TM2.c (25% at
+least over the chip) fails on the block alone; it is the chip's to meet, with its straps, routing
+and fill (section Routing over the block).
 
 The chip keeps its own fill off the block with the kit's no-fill layers, one rectangle over the
-block's outline on each of Metal1 to Metal5 and TopMetal1, datatype 23 (8/23, 10/23, 30/23,
-50/23, 67/23, 126/23). It must use neither NoMetFiller, which also stops the TopMetal2 fill that
-the chip needs over the block, nor a GatPoly no-fill shape, which the kit limits to 400 x 400 um
-(GFil.i) and the outline far exceeds. ``make chip-fill-demo`` shows it: a test top places the
-block's GDS inside a seal ring from the kit's generator, with those no-fill shapes, and the kit's
-fill script then puts no shape inside the outline on Metal1 to Metal5 or TopMetal1, and TopMetal2
-fill over it. Without the no-fill shapes, the same run puts chip fill inside the outline on those
-layers. The kit's Activ and GatPoly fill step was not run in the demonstration (it is slow on a
-die of this size), so whether the chip's Activ fill enters the free strips beside the block's
-SRAMs is not shown. A chip that runs that step can also draw the kit's Activ no-fill layer
-(1/23) over the outline; the kit's DRC deck checks no size limit on it, as it does on
-GatPoly's (GFil.i).
+block's outline on each of Metal1 to Metal5 and TopMetal1, datatype 23 (8/23, 10/23, 30/23, 50/23,
+67/23, 126/23). It must use neither NoMetFiller, which also stops the TopMetal2 fill that the chip
+needs over the block, nor a GatPoly no-fill shape, which the kit limits to 400 x 400 um (GFil.i)
+and the outline far exceeds. ``make chip-fill-demo`` showed it on release 1.3's GDS: a test top
+places the block's GDS inside a seal ring from the kit's generator, with those no-fill shapes, and
+the kit's fill script then puts no shape inside the outline on Metal1 to Metal5 or TopMetal1, and
+TopMetal2 fill over it. Without the no-fill shapes, the same run puts chip fill inside the outline
+on those layers. The kit's Activ and GatPoly fill step was not run in the demonstration (it is slow
+on a die of this size), so whether the chip's Activ fill enters the free strips beside the block's
+SRAMs is not shown. A chip that runs that step can also draw the kit's Activ no-fill layer (1/23)
+over the outline; the kit's DRC deck checks no size limit on it, as it does on GatPoly's (GFil.i).
 
 Timing with the fill in place is signed off on a copy of the final DEF in which the fill is
 special wiring of the ground net, since sign-off's extraction leaves a DEF's fill out
 (``signoff/pending``, row ``fill-extraction``). Its SPEF files are handed over beside those of
 the layout without fill (section Hand-off views). Setup and hold both bind with the fill on both
-levels. The final timing with the fill as ground reads setup +0.265 ns on L29 and +0.323 ns on
-D19 at slow, and hold +0.072 ns and +0.087 ns at fast. ``make check-fill-timing`` was not run on
-L29.
+levels. With the fill as ground, ``make check-fill-timing`` reads on L29 a setup slack of 0.265 ns
+at slow and a hold slack of 0.072 ns at fast, and the final timing of D19 reads 0.323 ns and
+0.087 ns.
 
 Scan
 ----
@@ -618,8 +618,8 @@ Four-slice derivative
 ending on one boundary in about 1,100 cycles (1,073 in the bench, against 2,085 with two). It
 is built from the same RTL and flow (``make LEVEL=hsdpcch4``, views in
 ``build/hsdpcch4/handoff``) and has the block's ports, pins, clocks, modes, port budgets and
-supply layers, so a chip can take either. Figures are those of layout run D19, judged by its
-release run (section Open items).
+supply layers, so a chip can take either. Figures are those of layout run D19 and its record
+run (section Open items).
 
 ======================================  ==============================  ==============================
 Item                                    ``hsdpcch``                     ``hsdpcch4``
@@ -663,11 +663,12 @@ views), with the same limits on what they hold, and carry the block's derate in 
 Open items
 ----------
 
-The release run of L29 ended in SIGNOFF PASS with all 31 checks that apply, DRC and LVS of the
-filled GDS among them (``runs/release_1.5.rst``). The derivative's release run, its density run
-and the drop at the chip's crossings on L29 (``make check-grid-feed``) were not finished in this
-release; on D19 the project's density script reads 34.28% of Metal3, under the kit's 35%. Each open item of the design has its row in
-``signoff/pending``:
+The layout of run L29 is signed off: its release run ended in SIGNOFF PASS with all 31 checks
+that apply, DRC and LVS of the filled GDS among them (``runs/release_1.5.rst``), and the project's
+own checks passed on it. The grid fed at the 372 crossings (``make check-grid-feed``) passed as a
+reference run of the release run's faults. The derivative's release run and its density run were
+not made in this release. On D19 the project's density script reads 34.28% of Metal3, under the
+kit's 35%. Each open item of the design has its row in ``signoff/pending``:
 
 =========================  ===================================================================
 Row                        Item
@@ -679,13 +680,18 @@ Row                        Item
 ``codes-cqi-basis``        The (20,10) basis of the CQI/PCI code is unchecked against 3GPP TS
                            25.212, so CQI types 1 and 2 may decode wrongly. Type 0 uses only
                            the typed-in (20,5) basis.
-``mutant-survivors``       Four mutants of the block survive the bench within the bars: the
-                           second stage of the core's toggle synchronizer and slice 1's CQI
-                           type register, each without its reset, the weight bank's read
-                           guard on its SRAM write enable held at 1, and the flush held at 0
-                           as the condition of the threshold unit's read tag indices. ``make
-                           prove-mutants`` proves that none can change an output from reset,
-                           so no test can catch them.
+``mutant-survivors``       The bench catches 28 of 30 and 18 of 20 mutants of the block's draw
+                           and 27 of 30 and 18 of 20 of the derivative's, within the bars.
+                           ``make prove-mutants`` proves these survivors harmless from reset,
+                           so no test can catch them: the second stage of the core's toggle
+                           synchronizer and slice 1's CQI type register, each without its
+                           reset, the threshold unit's read tag indices kept shifting through a
+                           flush, the weight bank's read guard on its SRAM write enable held at
+                           1 (block) and a valid register of slice 2's CQI/PCI maximum tree
+                           held at 1 (derivative). The derivative's slice 2 clock gate with its
+                           clock inverted survives as well and has no proof. It clocks the
+                           slice's data registers half a cycle early, a timing fault that
+                           static timing sees and a functional test does not.
 TM2.c of each level        TopMetal2 density, 0% on the level alone against the 25% of TM2.c
                            (rows ``hsdpcch_density:drc:rule/TM2.c`` and
                            ``hsdpcch4_density:drc:rule/TM2.c``). Only the chip can meet it
