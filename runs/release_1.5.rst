@@ -104,10 +104,14 @@ checks passed::
 
 ``make signoff`` was stopped once its sign-off run had ended, since the timing with the fill and
 the grid fed at the chip's crossings had been started by hand beside the faults with the same
-commands; the fill timing was judged by ``make check-setup-target`` as above. The run of the grid
-fed at the 372 crossings (``make check-grid-feed``) had not finished its IR step when this record
-was written, so the drop at the crossings is not measured on L29 and is not a pass; the release
-run's own IR check, fed along the straps, read 0.135%.
+commands; the fill timing was judged by ``make check-setup-target`` as above. The grid fed at the
+372 crossings then passed its power and IR groups (IR in 1,156 s), and ``check_grid_em.py
+--feed``, the judging step of ``make check-grid-feed``, read::
+
+    PASS  grid current density and drop at the feed points: worst 0.1360 of the limit, VSS on
+          Metal1, worst drop 0.1396%
+
+The release run's own IR check, fed along the straps, read 0.135%.
 
 ``make check-density`` found only the chip's TM2.c (drc 3,096 s, beside the release run), and
 ``make handoff`` passed at both corners: 164 pins within their budgets (smallest slack 0.127 ns,
