@@ -893,7 +893,10 @@ fill lies above TopMetal1.
 Keep-out                        Where
 ==============================  ================================================================
 pin margin                      fill only inside the core, 10.08 um and 11.34 um from the die
-                                edges
+                                edges; on the derivative, Metal3 is filled in the margins too,
+                                from 1 um inside the die's edge and 2 um away from each pin
+                                shape, since with the core alone its Metal3 ends at 34.28%
+                                (D19), under the 35% of M3.j
 SRAMs                           their outline and 2 um round it on Metal1 to Metal4 and
                                 TopMetal1; Metal5 fill runs over them, since the SRAMs draw
                                 Metal1 to Metal4 only and Metal5 would otherwise end near 33%,

@@ -3,7 +3,8 @@
 # The fill goes into the database as fill shapes, so that the DEF, the GDS, extraction and the
 # metal-only procedure all see the same shapes. Its widths and spaces come from
 # flow/metal_fill_rules.tcl, which names the kit's rule of each value. The fill keeps out of the
-# pin margins (it is drawn inside the core only), out of the SRAM macros and a band round them
+# pin margins (it is drawn inside the core only) on every layer but those of margin_layers, out of
+# the SRAM macros and a band round them
 # on every layer but Metal5 (see over_macro_layers), and out of a wider band beside the nets of the paths with the
 # least setup slack, on their own layer and the layers above and below, since those paths would
 # otherwise lose their margin to the fill's capacitance.
@@ -51,6 +52,15 @@ set fill_nets [setting FILL_NETS ""]
 set macro_keepout 2.0
 set critical_slack [expr {0.25 + [dict get {2 0.08 4 0.29} $::env(NUM_SLICES)]}]
 set critical_keepout 2.0
+# The layers of margin_layers are filled in the pin margins as well, from outline_space inside the
+# die's edge, and keep pin_keepout away from every pin shape on the pin's layer. On the block none
+# is: each layer meets its global bound with the fill inside the core (Metal3, the closest, at
+# 35.25% on L29). On the four-slice derivative Metal3 is: with the fill inside the core its
+# Metal3 ends at 34.28% (D19, scripts/layer_density.py), under the 35% of M3.j, and its pin
+# margins (1.7% of the die) are free of Metal3 but for the pins.
+set margin_layers [dict get {2 {} 4 {Metal3}} $::env(NUM_SLICES)]
+set outline_space 1.0
+set pin_keepout 2.0
 
 open_routed_stage $fill_in
 read_spef -corner slow ${fill_spef}_slow.spef
@@ -226,12 +236,35 @@ if {$missing > 0} {
   error "metal fill: $missing nets named for the band are not in the database"
 }
 puts "metal fill: keep-outs round $macros macros on [join [dict keys $macro_layers] {, }], and round $wires wire segments of critical nets"
+set pins 0
+set margin [um $pin_keepout]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni $margin_layers} continue
+      add_keepout $layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+      incr pins
+    }
+  }
+}
+if {[llength $margin_layers] > 0} {
+  puts "metal fill: [join $margin_layers {, }] filled in the pin margins too, with keep-outs round $pins pin shapes"
+}
 
-# fill inside the core
+# fill inside the core, or inside the die less outline_space where a layer fills the pin margins:
+# the shapes that this draws in the margins on the other layers are taken out below
 set core [$block getCoreArea]
-set core_um [list [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core yMin]] \
-  [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$core yMax]]]
-density_fill -rules $rules_json -area $core_um
+set die [$block getDieArea]
+if {[llength $margin_layers] > 0} {
+  set inset [um $outline_space]
+  set area [list [expr {[$die xMin] + $inset}] [expr {[$die yMin] + $inset}] \
+    [expr {[$die xMax] - $inset}] [expr {[$die yMax] - $inset}]]
+} else {
+  set area [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+}
+density_fill -rules $rules_json -area [lmap value $area {ord::dbu_to_microns $value}]
 
 proc in_keepout {layer x0 y0 x1 y1} {
   global grid keepout_boxes
@@ -268,12 +301,19 @@ foreach fill [$block getFills] {
   }
   set rect [$fill getRect]
   set x0 [$rect xMin]; set y0 [$rect yMin]; set x1 [$rect xMax]; set y1 [$rect yMax]
-  if {$layer in $fill_layers && [in_keepout $layer $x0 $y0 $x1 $y1]} {
+  set in_core [expr {$x0 >= [$core xMin] && $y0 >= [$core yMin] && $x1 <= [$core xMax] && $y1 <= [$core yMax]}]
+  if {$layer in $fill_layers && ([in_keepout $layer $x0 $y0 $x1 $y1] || (!$in_core && $layer ni $margin_layers))} {
     dict incr removed $layer
     odb::dbFill_destroy $fill
     continue
   }
-  if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+  if {$layer in $margin_layers} {
+    lassign $area ax0 ay0 ax1 ay1
+    set in_area [expr {$x0 >= $ax0 && $y0 >= $ay0 && $x1 <= $ax1 && $y1 <= $ay1}]
+  } else {
+    set in_area $in_core
+  }
+  if {!$in_area} {
     incr outside
   }
   dict incr counts $layer
@@ -299,13 +339,13 @@ if {[llength $empty] > 0} {
   error "metal fill: no fill drawn on [join $empty {, }]"
 }
 if {$outside > 0} {
-  error "metal fill: $outside fill shapes outside the core"
+  error "metal fill: $outside fill shapes outside the core, or outside the die less outline_space on a layer of margin_layers"
 }
 
 # the table of the stage's figures, beside the database
 set table [open [file rootname $fill_out].rpt w]
 puts $table "metal fill of $fill_in: [join $fill_layers {, }]"
-puts $table "removed: shapes drawn and taken out again inside a keep-out; fill %: of the die area"
+puts $table "removed: shapes drawn and taken out again inside a keep-out or a pin margin; fill %: of the die area"
 puts $table [format "%-10s %10s %10s %9s" layer shapes removed "fill %"]
 foreach layer [dict keys $fill_rules] {
   puts $table [format "%-10s %10d %10d %9.2f" $layer [dict get $counts $layer] [dict get $removed $layer] \
