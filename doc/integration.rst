@@ -9,10 +9,9 @@ TopMetal2 only. The function is specified in *HS-DPCCH detector block specificat
 ports, handshakes and configuration fields in *HS-DPCCH detector ports and registers*.
 
 Release 1.5 is built from commit 0cc0120. Figures taken from the layout are those of run L29 in
-``build/hsdpcch`` and, for the four-slice derivative, of run D19 in ``build/hsdpcch4``. L29 is
-signed off by the release run of release 1.5. D19 passed the record run of its timing, routing
-and power groups and the hand-off check, and its release run has not been made (section Open
-items). A figure of an older run that was not measured again names that run. In L29 the routed
+``build/hsdpcch`` and, for the four-slice derivative, of run D20 in ``build/hsdpcch4``, which is
+D19's routed layout with its fill drawn again by commit ace3290. Both are signed off by the
+release runs of release 1.5 (``runs/release_1.5.rst``). A figure of an older run that was not measured again names that run. In L29 the routed
 block meets setup by 0.413 ns at the slow corner (1.08 V, 125 C) and hold by 0.107 ns at the fast
 corner (1.32 V, -40 C) in functional mode, on extracted parasitics with 5% OCV, and the router
 left no violation.
@@ -286,25 +285,27 @@ Activ. It draws no GatPoly fill and no TopMetal2 at all. The fill is the flow's 
 (*HS-DPCCH detector block specification*, section Metal fill and density); its shapes are in the
 DEF's FILLS section and in the GDS on each layer's fill datatype (22), in the top cell. The
 Activ fill is in the GDS only, in the strips between the SRAMs' halos and the standard-cell rows.
+The fill lies inside the core, but for Metal3 on the derivative, whose fill also covers the pin
+margins from 1 um inside the outline and keeps 2 um from each Metal3 pin. The abstract obstructs
+every layer over the whole outline, so the chip's wires keep their space to the edge either way.
 
 ===========  =======  ===================  ===================  ===================
 Layer        GDS      ``hsdpcch`` shapes   ``hsdpcch4`` shapes  kit's global bounds
 ===========  =======  ===================  ===================  ===================
 Activ        1/22     3,156                none                 35 to 55% (AFil.g,
                                                                 AFil.g1)
-Metal1       8/22     85,176               113,967              35 to 60% (M1.j, M1.k)
-Metal2       10/22    190,760              259,905              35 to 60%
-Metal3       30/22    108,941              141,711              35 to 60%
-Metal4       50/22    148,076              190,024              35 to 60%
-Metal5       67/22    184,087              264,300              35 to 60%
-TopMetal1    126/22   17,641               26,388               25 to 70% (TM1.c,
+Metal1       8/22     85,176               113,834              35 to 60% (M1.j, M1.k)
+Metal2       10/22    190,760              259,362              35 to 60%
+Metal3       30/22    108,941              148,001              35 to 60%
+Metal4       50/22    148,076              189,851              35 to 60%
+Metal5       67/22    184,087              261,826              35 to 60%
+TopMetal1    126/22   17,641               26,530               25 to 70% (TM1.c,
                                                                 TM1.d)
 ===========  =======  ===================  ===================  ===================
 
 The densities before and after fill, beside the kit's bounds, are in the README. Every density
 rule of Activ, GatPoly, Metal1 to Metal5 and TopMetal1, global and in windows, passes on L29
-(``make check-density``). The check was not run on D19, whose Metal3 is under the kit's minimum by
-the project's density script (section Open items). TopMetal2 is at 0%, so the kit's TM2.c (25% at
+(``make check-density``), and so does every one on the derivative's layout D20. TopMetal2 is at 0%, so the kit's TM2.c (25% at
 least over the chip) fails on the block alone; it is the chip's to meet, with its straps, routing
 and fill (section Routing over the block).
 
@@ -326,8 +327,7 @@ special wiring of the ground net, since sign-off's extraction leaves a DEF's fil
 (``signoff/pending``, row ``fill-extraction``). Its SPEF files are handed over beside those of
 the layout without fill (section Hand-off views). Setup and hold both bind with the fill on both
 levels. With the fill as ground, ``make check-fill-timing`` reads on L29 a setup slack of 0.265 ns
-at slow and a hold slack of 0.072 ns at fast, and the final timing of D19 reads 0.323 ns and
-0.087 ns.
+at slow and a hold slack of 0.072 ns at fast, and on D20 0.305 ns and 0.085 ns.
 
 Scan
 ----
@@ -618,8 +618,8 @@ Four-slice derivative
 ending on one boundary in about 1,100 cycles (1,073 in the bench, against 2,085 with two). It
 is built from the same RTL and flow (``make LEVEL=hsdpcch4``, views in
 ``build/hsdpcch4/handoff``) and has the block's ports, pins, clocks, modes, port budgets and
-supply layers, so a chip can take either. Figures are those of layout run D19 and its record
-run (section Open items).
+supply layers, so a chip can take either. Figures are those of layout run D20 and its release
+run.
 
 ======================================  ==============================  ==============================
 Item                                    ``hsdpcch``                     ``hsdpcch4``
@@ -663,12 +663,11 @@ views), with the same limits on what they hold, and carry the block's derate in 
 Open items
 ----------
 
-The layout of run L29 is signed off: its release run ended in SIGNOFF PASS with all 31 checks
-that apply, DRC and LVS of the filled GDS among them (``runs/release_1.5.rst``), and the project's
-own checks passed on it. The grid fed at the 372 crossings (``make check-grid-feed``) passed as a
-reference run of the release run's faults. The derivative's release run and its density run were
-not made in this release. On D19 the project's density script reads 34.28% of Metal3, under the
-kit's 35%. Each open item of the design has its row in ``signoff/pending``:
+The layouts of runs L29 and D20 are signed off: each release run ended in SIGNOFF PASS with all
+31 checks that apply, DRC and LVS of the filled GDS among them (``runs/release_1.5.rst``), and the
+project's own checks passed on both. The grid fed at the chip's crossings (``make
+check-grid-feed``) passed on both levels. Each open item of the design has its row in
+``signoff/pending``:
 
 =========================  ===================================================================
 Row                        Item
@@ -681,13 +680,13 @@ Row                        Item
                            25.212, so CQI types 1 and 2 may decode wrongly. Type 0 uses only
                            the typed-in (20,5) basis.
 ``mutant-survivors``       The bench catches 28 of 30 and 18 of 20 mutants of the block's draw
-                           and 27 of 30 and 18 of 20 of the derivative's, within the bars.
+                           and 27 of 30 and 17 of 20 of the derivative's, within the bars.
                            ``make prove-mutants`` proves these survivors harmless from reset,
                            so no test can catch them: the second stage of the core's toggle
                            synchronizer and slice 1's CQI type register, each without its
                            reset, the threshold unit's read tag indices kept shifting through a
                            flush, the weight bank's read guard on its SRAM write enable held at
-                           1 (block) and a valid register of slice 2's CQI/PCI maximum tree
+                           1 (both levels) and a valid register of slice 2's CQI/PCI maximum tree
                            held at 1 (derivative). The derivative's slice 2 clock gate with its
                            clock inverted survives as well and has no proof. It clocks the
                            slice's data registers half a cycle early, a timing fault that

@@ -103,12 +103,19 @@ L29  0cc0120   routed         +0.413    0.000     +0.107     0         0    3.24
 D19  0cc0120   global route   +0.225    0.000     +0.034     0         n/a  n/r         release_1.5.rst
 D19  0cc0120   routed         +0.399    0.000     +0.100     0         0    4.36        release_1.5.rst
 F10  83e41e9   sign-off       +0.413    0.000     +0.107     0         0    3.24        release_1.5.rst
+D20  ace3290   metal fill ¶   +0.306    0.000     +0.085     0         0    4.36        release_1.5.rst
+F11  ace3290   sign-off       +0.400    0.000     +0.101     0         0    4.36        release_1.5.rst
 ===  ========  =============  ========  ========  =========  ========  ===  ==========  ==================
 
 \* synthesis estimate of the layout. S1 is ``NUM_SLICES = 4``, S2 ``NUM_SLICES = 2``. Runs up to
 F3 are four-slice layouts, L10 to L21 two-slice layouts, and D1 to D9 layouts of the four-slice
 derivative ``hsdpcch4`` (F6 and F7 its sign-off runs, R4 its release run; R3 is the block's). F8
-and F9 are the release runs of release 1.4 on L24 and D12, F10 that of release 1.5 on L29.
+and F9 are the release runs of release 1.4 on L24 and D12, F10 and F11 those of release 1.5 on
+L29 and D20.
+
+¶ D19's routed database with its metal fill drawn again (Metal3 also in the pin margins), timed
+by the flow's final timing with the fill as ground; without fill it reads D19's +0.399 and
++0.100 ns.
 
 † ideal clocks, before hold repair. Hold is the worst of both corners, setup is at slow.
 
