@@ -697,8 +697,8 @@ ci:
 	+$(call side_by_side,ci-block,ci-derivative)
 
 # the block to GDS with the metal fill, and the derivative through the final timing, each with its
-# early run and the gates of the routed layout; the GDS merge, the early run and the extractions of
-# the final layout take a job each
+# early run, the gates of the routed layout and the equivalence of its routed netlist with the RTL;
+# the GDS merge, the early run and the extractions of the final layout take a job each
 CI_LAYOUT := $(MAKE) -j 3 -k --output-sync=target
 CI_GATES := early check-router-drc check-unrouted check-final-slack
 
@@ -715,6 +715,7 @@ ci-block:
 
 ci-derivative:
 	+$(CI_LAYOUT) LEVEL=hsdpcch4 $(CI_GATES)
+	$(MAKE) LEVEL=hsdpcch4 equiv EQUIV_NETLIST=final
 
 clean:
 	rm -rf $(BUILD)
