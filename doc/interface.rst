@@ -150,12 +150,24 @@ back to back, and a word is offered 44 cycles after its job starts, which gives
 
 When ``res_ready`` stays low, the result FIFO (8 words) fills, the slices hold their results
 and slot 0 and slot 2 combines wait. The ports keep accepting beats and weights, and slot 1
-combines go on. Once the slices are full, slot 1 requests are the only ones issued, and each is
-issued at most 575 cycles after it is posted. All 127 other users can be ahead of it, the issues
-before its post can hold the first issue back to the fourth cycle after it, and slot 1 issues
-then follow 4 and 5 cycles apart in turn, since a combine issued eight cycles after a slot 1
-combine would read the banks in that combine's write-back cycle. That is 4 + 64 x 4 + 63 x 5
-cycles.
+combines go on.
+
+A slot 1 request is issued at most 1,279 cycles after it is posted, at both levels, with
+``res_ready`` high or low and the slices full or filling, unless its user is dropped or a core
+reset or a BIST clears it. A waiting slot 1 request can always be issued, so a combine is issued
+in every cycle that the spacing allows. The first issue comes no later than the fourth cycle
+after the post. The next ones follow 4 cycles apart, or 5 after a CQI/PCI combine and where a
+combine issued eight cycles after a slot 1 combine would read the banks in that combine's
+write-back cycle, so never more than 5 cycles apart. Each of the 127 other users is issued at
+most once before the rotation reaches the request's user, so the request is issued within 128
+issues, at most 4 + 127 x 5 = 639 cycles after its post. When the rotation reaches the user
+while a slice can take a job and the user's slot 0 request is waiting as well, the slot 0
+combine goes first and the slot 1 request waits one more round, at most 4 + 255 x 5 = 1,279
+cycles in all. In the cell's sub-frame timing a user posts one slot 0 request per sub-frame, so
+this happens at most once in a wait, and each further slot 0 request of the same user issued
+ahead of it would add up to 640 cycles. Once the slices are full, slot 1 requests are the only
+ones issued, and they follow 4 and 5 cycles apart in turn, so the wait is then at most
+4 + 64 x 4 + 63 x 5 = 575 cycles.
 
 Result flags
 ------------
