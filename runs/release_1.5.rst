@@ -283,3 +283,10 @@ that time. The function runs of the two levels took their first 20 minutes side 
 two layouts with their gates the rest. The commits after 11e5817 change the bench, proofs,
 documents and records. CI misses its aim of 30 minutes: the derivative's flow alone takes 38
 minutes to its final timing.
+
+Since commit 73f3178 the derivative's job ends, as the block's does, with the equivalence of its
+routed netlist with the RTL (``make LEVEL=hsdpcch4 equiv EQUIV_NETLIST=final``). ``bash .ci/run``
+on a clean clone of c54b4b4 with an empty HOME passed in 3,088 s (51.5 minutes), with the
+derivative's ``check-drc-extra`` beside it. The derivative's check proved D20's netlist
+equivalent in 101 s, and its job ended five minutes before the block's, so the check adds no time
+to CI.
