@@ -666,7 +666,8 @@ Open items
 The layouts of runs L29 and D20 are signed off: each release run ended in SIGNOFF PASS with all
 31 checks that apply, DRC and LVS of the filled GDS among them (``runs/release_1.5.rst``), and the
 project's own checks passed on both. The grid fed at the chip's crossings (``make
-check-grid-feed``) passed on both levels. Each open item of the design has its row in
+check-grid-feed``) and the kit's extra DRC rules on the filled GDS (``make check-drc-extra``, 862
+rules, no marker) passed on both levels. Each open item of the design has its row in
 ``signoff/pending``:
 
 =========================  ===================================================================

@@ -241,7 +241,13 @@ passed::
             note: density was not checked
 
 with the deck item "ran 862 KLayout rules" and ``drc_violations`` 0 on the block's filled GDS
-(SHA-256 3c99d984…, DEF 19c1ee25…). The derivative's ``check-drc-extra`` was not run on D20.
+(SHA-256 3c99d984…, DEF 19c1ee25…). The derivative's ``make LEVEL=hsdpcch4 check-drc-extra``
+on commit ace3290, with the CI run below beside it for its first hour, passed as well::
+
+    PASS  drc          3 of 3 items passed, 15552 s
+
+with "ran 862 KLayout rules" and ``drc_violations`` 0 on D20's filled GDS (SHA-256 beb7bc49…,
+DEF 59664396…).
 
 The timing with the fill as ground (``make check-fill-timing``, within ``make signoff``) passed its
 eight groups with setup +0.305 ns (func) and +2.222 ns (shift), hold +0.085 ns and port skew
